@@ -224,7 +224,7 @@ A dropped header is counted in ``DROP_COUNT[c]`` and leaves the input FIFO like 
 
 The dequeue sends the stored header of the highest class number that has one. Within a class, headers leave in the order they were admitted. Each port starts at most one header every two cycles on its egress.
 
-The enqueue of an admitted header waits only for a bank conflict, a slot in which the only bank with a free cell is the one that the dequeue reads. The dequeue wins every bank conflict and the enqueue takes the next slot.
+The enqueue of an admitted header waits only for a bank conflict, a slot in which the only bank with a free cell is the one that the dequeue reads. The dequeue wins every bank conflict, and the enqueue waits for the first slot without one. The wait lasts as long as the dequeue keeps reading the only bank with free cells, which can be over a hundred slots after one bank has filled.
 
 Requests that meet
 ------------------
@@ -237,7 +237,7 @@ Requests that meet
    * - Enqueue and dequeue of one class in one slot
      - Both take place. The new header goes behind every header already admitted to the class. If the dequeued header was the last one stored, the new header becomes the head and is sent next.
    * - Bank conflict
-     - The dequeue goes ahead and the enqueue waits one slot.
+     - The dequeue goes ahead and the enqueue waits for the first slot without a conflict.
    * - Two or more streams with a header for one port
      - One whole header is granted at a time, round robin. Their order is free.
    * - Counter increment in the cycle of a software read

@@ -1,0 +1,99 @@
+HQM design review
+=================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. Every fix below is in the specification. Where a covering test is planned but not yet written, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM models OR each write into the stored word and start as X. The first descriptor link reads back as ``XXXX_XXX1``, the next head becomes X and the array then turns to X. Preloaded with zeros, a reused cell reads old OR new data and a list jumps to a wrong cell.
+     - critical
+     - The project writes its own model of each macro (plain write, X read data when ``ce_in`` is low, array X on an X address) and uses it in every simulation.
+     - Bench run fill, which fills every port, drains it and fills the same cells again with other data. Every bench run on RTL and netlists.
+   * - R2
+     - ``eg_ready`` registered at the partition boundary. A word taken at one edge is still presented in the next cycle and is taken twice.
+     - major
+     - ``eg_ready`` drives the egress output register's enable and the FIFO read pointer in the same cycle, with its own boundary budget.
+     - Bench runs priority and random, with random ``egr*_ready``, checking each word once, on RTL and netlists.
+   * - R3
+     - An egress FIFO of four words refuses every other read, giving 3.0 to 4.0 cycles per header. An input FIFO of three headers against a credit loop of 7 to 9 cycles gives 2.33 to 2.67.
+     - critical
+     - Egress FIFO of six words, room counted from registered state. Input FIFO of five headers, from the counted credit loop. Partition area and outline redone with these flops.
+     - Bench run workload, ``ingress_cycles_per_header`` and ``egress_cycles_per_header`` at most 2.0. Cycle counts of both loops in the specification.
+   * - R4
+     - The enqueue wrote word 0 while word 1, two cycles late after a gap on the ingress stream, had not reached the partition.
+     - major
+     - Grants cover whole headers whose words travel back to back. The enqueue starts only when both words are in the input FIFO.
+     - Bench runs priority and random, with random gaps inside headers on every stream, checked against the reference model.
+   * - R5
+     - A class at count 0 with headroom 0 takes a cell reserved for another class, which later loses a header below its headroom. With no free cell the enqueue waited, the port's credits ran out and all four streams stopped. A watermark below the headroom, or both at 0 after reset, dropped every header.
+     - critical
+     - Drop at or above max(W, R), at or above R with the shared pool used up, or with no free cell. Headroom sum over 256 refused with SLVERR. Reset values R = 0, W = 256. The enqueue waits only for a bank conflict.
+     - Bench run admission: headroom 256 on one class, watermark below headroom, one port full with its egress stopped while the others flow, headroom raised while full and under load, headroom sum refused.
+   * - R6
+     - A core reset in mid-traffic cut a header in half on a stream. A reset reaching the allocator two edges before the partitions let a credit return into a fresh counter (five credits for four headers). A one-cycle reset pulse could fall between two ``axi_clk`` edges.
+     - major
+     - Core reset stretched and delivered to every core unit after equal stages. The ingress and egress pipes take the same core reset (integration notes). The AXI side sees the stretched reset as a level.
+     - Bench run core_reset: a one-cycle pulse in mid-traffic with a read of ``u_port7`` waiting, then full-rate traffic on every port with header and credit counts checked, and an access in the first cycle after the reset.
+   * - R7
+     - An AXI reset during a read of ``u_port7`` let the first write after the reset take the read's response. A pulse between the domains could be missed or a level seen twice.
+     - major
+     - Level handshakes only between the domains. After an AXI reset the AXI readies stay low until the core side is idle.
+     - Bench run axi_reset: a reset during a read of ``u_port7``, then a write in the first cycle after it.
+   * - R8
+     - With every skid buffer at the centre, the cut beside the centre carried 1,500 to 1,900 wires against about 1,370 usable M4 and M6 tracks in a 50 um strip.
+     - major
+     - Each skid buffer and lane launch sit under their own pin group, only valid and port go to the allocator, and each lane crosses any cut once.
+     - Top global route with no overflow in the strip, congestion map in the run record. Planned, not yet run.
+   * - R9
+     - With a mid-lane stage the top's pipeline holds about 7,800 flops, nearly half of the 16,000-cell estimate, while one stage reaches the far tap in about 600 ps.
+     - major
+     - No lane stage unless placed timing needs one. The top may reach 20,000 cells and the 32,000 limit stands.
+     - First synthesis count of the top and placed timing of the lanes, in a run record.
+   * - R10
+     - The ``rb_*`` pins of ``u_port7`` are about 1,000 um from the root, so the 60% outside budget of the partition's ``rb_*`` ports cannot be met.
+     - major
+     - The register bus is registered once per slice along the strip.
+     - Flat timing across the hierarchy, and the top's placed timing on the register bus.
+   * - R11
+     - Four streams carry at most two headers a cycle, so a workload on all eight ports gives 4.0 cycles per header at every port.
+     - minor
+     - Ingress rate measured on four ports at a time, each fed by its own stream. Egress rate on all eight ports draining a backlog.
+     - Bench run workload, its FIGURE lines.
+   * - R12
+     - A stream granted on word 0 alone, with a gap before word 1 on its ingress, puts word 0 on the lane and leaves a hole where word 1 belongs. The partition sees a split header.
+     - major
+     - A stream asks for a grant only when both words of its oldest header are held. Idle latency grows by one cycle and stays within 14.
+     - Bench runs priority and random (gaps inside headers), and the ``idle_latency_cycles`` figure of bench run workload.
+   * - R13
+     - A lane stage added on one lane only: a header from stream 0 and one from stream 3 granted to ``u_port7`` two cycles apart meet at its tap register in one cycle, and one is lost.
+     - major
+     - Lane stages, if ever added, are equal for all four streams to any partition, the tap select is delayed to match, and the credit loop is counted again.
+     - The lane stage count is one parameter for all lanes and tap selects. No stage exists, so no bench run covers it. A trial of the RTL with one stage gave a credit loop of 8 or 9 cycles and an idle latency of 13 or 14. Adding a stage reruns bench runs workload and conflict, which aims all four streams at one port.
+   * - R14
+     - After a reset the acknowledge of an earlier access is still high. A new request takes it at once as its own response.
+     - major
+     - Only the four-phase level handshake crosses between the domains. After either reset no access starts until request and acknowledge are both low.
+     - Bench runs core_reset and axi_reset, each with an access in the first cycle after the reset and a check that no access is replayed.
+   * - R15
+     - ``axi_clk`` arrives 10 ps after ``clk``. A hold path from ``clk`` to ``axi_clk`` timed with 8 ps of uncertainty fails on silicon.
+     - major
+     - The arrivals may differ by at most 10 ps, a requirement on integration. The constraints add 10 ps to setup and hold uncertainty between the clocks (43 and 18 ps).
+     - Timing sign-off of the top in functional mode at SS and FF.
+   * - R16
+     - The top's IR analysis loads the partitions evenly or not at all. Each level shows 1.5%, but the drop at a partition's M6 pins under its SRAMs is higher, and the sum passes 3%.
+     - major
+     - The top-level IR check loads each partition with its own power at its M6 supply pins: 4 x 3 mW + 1 mW of SRAMs plus its measured logic and clock power.
+     - Top-level IR. Planned, not yet run. The method is settled at the first top-level power run.
+   * - R17
+     - Eight classes with headroom 32 hold 32 headers each and fill the port. A dequeue of class c lowers its count at once, but the freed cell is not yet visible to the allocator. A header of class c arriving in that cycle is below its headroom and finds no cell, so it is dropped.
+     - critical
+     - The class count that admission uses falls only when the freed cell is visible to the allocator.
+     - Bench run admission (every class at its headroom and every cell used, then one dequeue), and the slot model's check of the same case.

@@ -1,0 +1,601 @@
+HQM specification
+=================
+
+HQM is the trimmed-header queue manager of one slice of the switch. When the shared packet buffer fills, the ingress pipes cut packets down to their 64-byte headers and send the headers here. The block takes them from four ingress streams, keeps them in a queue per port and class, and hands each port's headers to its egress pipe by strict priority, ahead of data. The chip has eight slices, and each block serves eight 800G ports.
+
+The block is built in ASAP7 for 900 MHz as two levels. The top ``hqm`` holds the ingress buffers, the 4x8 crossbar, the register bus and the AXI4-Lite slave. The partition ``hqm_port`` is hardened once and placed eight times (``u_port0`` to ``u_port7``, west to east), one per port. What is seen at the ports and registers, and the outcome wherever requests meet, is given in "HQM interface". This document says how the block does it, and how it is clocked, tested, laid out and changed for B0.
+
+Sizes come from ``hqm_pkg``. The class count ``NUM_CLASSES`` moves the partition size most. We plan on 8, and every unit works with any value from 4 to 8.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Level
+     - Contents
+   * - ``hqm_ingress`` (4)
+     - top
+     - Skid buffer of two headers per stream, under the stream's pin group. Sends valid and destination port to the allocator and launches granted words onto the stream's lane.
+   * - ``hqm_xbar``
+     - top
+     - Allocator at the centre (round robin and credits per port), four broadcast lanes, one tap per partition.
+   * - ``hqm_reset``
+     - top
+     - Core reset pipeline with its stretch, and the AXI reset register.
+   * - ``hqm_axi_slave``
+     - top
+     - AXI4-Lite slave on ``axi_clk``, one access at a time.
+   * - ``hqm_regbus``
+     - top
+     - Core side of the register access, top registers, and the register bus along the strip to each partition's ``rb_*`` ports.
+   * - ``hqm_port_in``
+     - partition
+     - Input register and input FIFO of ``PORT_IN_HEADERS`` headers. Returns ``xin_credit``.
+   * - ``hqm_admit``
+     - partition
+     - Headroom, watermark and shared-pool check per header.
+   * - ``hqm_freelist``
+     - partition
+     - 256-bit free-cell bitmap, 128 bits a bank, with a registered next-free cell per bank.
+   * - ``hqm_qtable``
+     - partition
+     - Head, tail and counts per class, and the tail header's metadata per class.
+   * - ``hqm_deq``
+     - partition
+     - Dequeue loop and strict-priority select (higher class number first).
+   * - ``hqm_bank_ctrl``
+     - partition
+     - Bank choice, macro enables and addresses for both operations. The B0 change is made here alone.
+   * - ``hqm_hdr_bank`` (2)
+     - partition
+     - Two ``hqm_sram_hdr`` (256x128) side by side. 256 words of 256 bits, 128 headers, a header in words {cell, 0} and {cell, 1}.
+   * - ``hqm_sram_desc``
+     - partition
+     - 256x32 descriptor per cell: next pointer (8), length (16), class (3), source (2).
+   * - ``hqm_port_out``
+     - partition
+     - Egress FIFO of ``EGRESS_FIFO_WORDS`` words and the egress output register.
+   * - ``hqm_port_regs``
+     - partition
+     - Port registers and counters of "HQM interface", section "Registers".
+
+SRAMs, clock gates and any other kit cell are used only through wrappers (``hqm_sram_hdr``, ``hqm_sram_desc``, ``hqm_clock_gate``). The kit macros are ``fakeram_256x128`` and ``fakeram7_256x32``. Their read data is valid only in the cycle after the read, so it is registered at the macro pins and used one cycle later.
+
+Top level
+---------
+
+Ingress and grant
+~~~~~~~~~~~~~~~~~
+
+Each stream's skid buffer is a word FIFO of four entries (two headers), each entry on its own clock gate. ``ing<i>_ready`` comes straight from a register and is high while fewer than four words are held, so the stream still takes a header every two cycles. The sideband (port, class, length) is stored once per header with word 0. The ``last`` bit on the lane comes from the word's position, and ``ing<i>_last`` is only checked by an assertion.
+
+A stream asks the allocator for a grant only when both words of its oldest header are held. A gap between the two words on the ingress stream therefore delays the request and never splits a header on the lane. Compared with a request on word 0 alone this costs one cycle of idle latency (see `Idle latency`_). Only the request and the destination port go to the allocator. The 256-bit words stay under the stream's pin group until granted.
+
+The launch register loads every cycle from the word after the read pointer, so the head's word 0 is on the lane from the grant edge and word 1 follows at the next edge.
+
+Allocator
+~~~~~~~~~
+
+Every stream asks for one port at a time, so the allocator is eight independent arbiters, one per port. The arbiter of port ``p`` grants one whole header when all of these hold:
+
+- a stream's oldest header is for ``p``, and that stream was not granted at the last edge;
+- port ``p`` was not granted at the last edge;
+- the credit count of ``p`` is above zero, or a returned credit arrives in this cycle.
+
+The choice among requesting streams is round robin, starting after the stream granted last. A grant is registered and takes one credit. The stream and the port are each busy for the two cycles of the header, so their next grant comes two edges later at the earliest.
+
+Each credit count starts at ``PORT_IN_HEADERS`` (5) when the core leaves reset. It rises one edge after each ``xin_credit`` pulse, which is registered in the strip beside the tap. An assertion checks that it never exceeds ``PORT_IN_HEADERS``.
+
+Lanes and taps
+~~~~~~~~~~~~~~
+
+Granted words run on four broadcast lanes, one per stream. A lane is the stream's launch register (data, last, class, length and source, 278 bits) and runs east and west from the stream's skid buffer. Any cut across the strip therefore carries each lane once. The lane carries no valid and no port. Instead, the allocator gives each tap a registered one-hot select (``tap_select``) that is high for the two word cycles of a grant.
+
+At each partition the tap ANDs and ORs the four lanes by its select and registers the word onto ``xin_*`` (the crossbar register). ``xin_valid`` is the registered OR of the select, and the data registers load every cycle and carry zero when idle.
+
+There is no lane register stage (``LANE_STAGES`` = 0). If placed timing ever calls for one, the stages are equal for all four streams to any one partition, the tap select is delayed by the same count, and the credit loop is counted again. ``LANE_STAGES`` is one parameter that applies to every lane and every tap select. Unequal stages would let the words of two streams, granted to one port two cycles apart, meet at its tap register in the same cycle. Each stage adds one edge to the idle latency and to the credit loop, and `Idle latency`_ shows that one stage is the most the latency limit allows.
+
+Register bus
+~~~~~~~~~~~~
+
+The AXI4-Lite slave on ``axi_clk`` takes one access at a time. AW, W and AR each have a holding register, and their readies are registers that are high while the holding register is free and the slave is online. Write address and write data may arrive in either order, and a write starts when both are held and no write response is pending. A read and a write waiting together are served alternately. The slave passes each access to ``hqm_regbus`` on ``clk`` as described in `Crossing between the clocks`_.
+
+``hqm_regbus`` decodes address bits 15 to 12. Region 0 holds the top registers, regions 1 to 8 are ports 0 to 7, and regions 9 to 15 answer DECERR. The top registers answer one edge after the access is issued. An access to port ``p`` travels east one stage per edge, as a one-cycle ``rb_valid`` with ``rb_addr`` (byte address bits 11 to 2), data and strobes, and its one-cycle response travels back west in the same way. There is one stage per slice in each direction, so a partition's ``rb_*`` ports always connect to the stage beside it. A request reaches ``u_port<p>`` ``p`` + 1 edges after issue, and its response reaches the root ``p`` + 1 edges after ``rb_resp_valid``. Only one access is on the bus at a time.
+
+Inside the partition the request is registered on arrival. Reads, errors and writes with no strobe set answer at the next edge. A ``CLASS_CFG`` write with strobes answers five edges after arrival, because the new headroom must reach the shared-use count first (see `Admission`_).
+
+Partition
+---------
+
+The slot
+~~~~~~~~
+
+Each partition runs a two-cycle slot whose phase starts at reset and runs free. Cycle A follows the slot edge and cycle B ends at the next one. Every decision of a slot (dequeue, enqueue, bank choice, cells, macro enables and word-0 addresses) is made in cycle B and takes effect at the slot edge. The word-1 accesses and the descriptor link write follow one edge later, from registers.
+
+In every slot the dequeue reads one header from one bank and the enqueue writes one header into the other bank. A macro access captured at an edge is performed in the cycle after it:
+
+.. list-table:: Macro use in one slot
+   :header-rows: 1
+
+   * - Macro
+     - Cycle A
+     - Cycle B
+   * - Header bank read by the dequeue
+     - word 0 of the head cell
+     - word 1 of the head cell
+   * - Header bank written by the enqueue
+     - word 0 of the new cell
+     - word 1 of the new cell
+   * - Descriptor
+     - read of the head cell (dequeue)
+     - write of the old tail's entry (link)
+
+The header address is {cell[6:0], word} and the bank is cell[7]. Every macro sees at most one access a cycle.
+
+Dequeue loop
+~~~~~~~~~~~~
+
+The dequeue of one header closes in two cycles. Counted from a slot edge S:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Step
+   * - S
+     - The head cell's word 0 and descriptor addresses are captured. The slot registers hold the class, the cell, whether the class held exactly one header, and that class's tail metadata. The dequeue's own class count falls.
+   * - cycle A
+     - Word 1 address presented. The empty and single-header flags are registered from the counts.
+   * - S+1
+     - Descriptor and word 0 registered at the macro pins (word 0 after the 2:1 bank mux). The cell's bit is set in the free bitmap.
+   * - cycle B
+     - Priority select over the registered flags (highest class first), head choice, bank choice, macro enables and addresses, all presented for S+2.
+   * - S+2
+     - Next slot edge. The head of the class read at S is updated if the class is still nonempty. The admission count of that class falls, because the freed cell is in the next-free register from this edge.
+
+When the same class is chosen in two slots in a row, its new head comes straight from the registered descriptor, because the head table is written at the same edge as the new read. An assertion in ``hqm_deq`` checks that such a class reads the cell that the descriptor register took one edge earlier, so the loop closes in two cycles. Cycle B is the long path of the partition. The review estimated it at about 630 ps of the 1,111 ps period at SS with the derated macro. That figure is an estimate, because it rests on the macros' typical-only view, and it leaves the B0 reserve below intact.
+
+Enqueue
+~~~~~~~
+
+Counted from the edge P0 at which the partition's input register takes word 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Step
+   * - P0
+     - Input register takes word 0 (every input registered, no enable).
+   * - P1
+     - Word 0 and the sideband written into the input FIFO. Admission decides in the cycle after, from word 0 alone.
+   * - P2
+     - Decision registered. Admission count, cells in use and shared use updated. Word 1 written into the FIFO.
+   * - first cycle B after P2
+     - Bank and cell chosen for the pending header.
+   * - slot edge (P3 or P4)
+     - Word 0 written, the cell's bit cleared, tail, head, count and tail metadata updated, link registers loaded, header popped and ``xin_credit`` set.
+   * - one edge later
+     - Word 1 written from the popped FIFO entry, descriptor link written.
+
+Admission holds one decision at a time, so at most one admitted header waits for a cell. The next header is decided in the cycle A after the pop, and the enqueue can still take every slot. A dropped header pops at the first edge where its decision is held and both words are in, without waiting for a slot edge.
+
+Linking and bypasses
+~~~~~~~~~~~~~~~~~~~~
+
+A descriptor is written once, when the next header of the same class is queued. The old tail's entry then receives the old tail's metadata (held per class in ``hqm_qtable``) and the new cell as its next pointer. The descriptor macro therefore sees one read and one write per slot. A queue of one header has no descriptor entry yet and is dequeued from the table alone, with head equal to tail.
+
+The design has these bypasses and no others:
+
+#. A class chosen in two slots in a row takes its head from the descriptor register, as described above.
+#. The last header of a class is dequeued while the same slot enqueues to that class. The dequeued cell's link is written only one edge after its read, so the new head is the cell just enqueued.
+#. The last header of a class is dequeued. Its metadata comes from the tail metadata table, since its descriptor was never written.
+#. An enqueue reaches a class whose dequeue count is zero in cycle B, including a class emptied by the slot before. The head is written with the new cell, and the dequeue's head update is skipped because it runs only while the class is nonempty. The two never write one head at one edge.
+
+Two cases need no bypass. An enqueue to a class whose only header is dequeued in the same slot still writes the link to the old tail one edge later. That write is harmless, because the old tail is free by then, cannot be allocated again for at least three edges, and a descriptor is read only for a cell that is not its class's tail, whose link its successor's enqueue has rewritten. An enqueue and a dequeue of a class that holds two or more headers simply link at the tail and read at the head.
+
+Bank choice and conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dequeue runs in a slot when some class is nonempty and the egress has room. Its bank is fixed by its head cell, and the enqueue takes its cell from the other bank. In a slot without a dequeue the enqueue takes bank 0 if it has a free cell and bank 1 otherwise. A bank conflict is a slot in which an admitted header waits and the only free cells are in the dequeue's bank. In A0 the dequeue wins and the enqueue waits for a slot without a conflict. That wait has no short bound. When a port was filled with its egress stopped, bank 0 first and then bank 1, an arrival after the first dequeue waits about 127 slots while the egress drains bank 0, Meanwhile the port's input FIFO fills and its credits run out, and a stream whose oldest header is for that port stops too. The B0 change (`ECO for B0`_) bounds the wait at two slots. Bank select, macro enables and the dequeue and enqueue go terms all sit in ``hqm_bank_ctrl``.
+
+Free-cell allocation
+~~~~~~~~~~~~~~~~~~~~
+
+``hqm_freelist`` keeps one bit per cell, all free after reset. An allocation clears a bit at a slot edge and a release sets one at the edge after a slot edge (S+1 of the dequeue), so no bit sees both at one edge. For each bank a balanced first-set tree (seven levels of 2:1 choice) loads a next-free cell and its valid bit into registers every cycle. These registers lag the bitmap by one edge and are used only in cycle B, when the allocation of the slot before has already left them. A cell is therefore never handed out twice.
+
+Admission
+~~~~~~~~~
+
+The drop rules and the headroom guarantee are those of "HQM interface", section "Queues, admission and dequeue". Each class has a headroom ``R`` and a watermark ``W``. Their reset values make the port one shared pool before software writes anything, and the register refuses a headroom sum over 256, so the shared pool is never negative ("HQM interface", section "Registers").
+
+The implementation keeps these rules:
+
+- Every term is a register. The decision for the head's queue class is ``(N >= R and N >= W) or (N >= R and shared use >= pool) or cells in use >= 256``.
+- The counts include every header already admitted, including one waiting for its slot.
+- The shared use (the sum over classes of ``max(0, N - R)``) is a register. It rises by one when a class at or above its headroom rises, falls by one when a class above its headroom falls, and stays when both happen to one class at one edge.
+- The pool (256 minus the sum of ``R``) is a register too. A ``CLASS_CFG`` write computes ``pool + R_old - R_new`` and answers SLVERR if it is negative.
+- The class count that admission uses, and the count of cells in use, fall only at the edge where the freed cell reaches the next-free register (S+2 of the dequeue). A class that is below its headroom after a dequeue from a full buffer therefore always finds its cell. The dequeue keeps its own count, which falls at S, for its empty check.
+- When a headroom write is stored at edge t, admission works out the class's excess under the new and the old headroom in the next cycle and their difference in the cycle after, and adds it to the shared use at t+3. No header is decided from t to t+3. The write response leaves at t+2, so every header decided after the response uses the new values.
+- A dropped header leaves the input FIFO and returns its credit like a queued one. The enqueue never waits for a free cell, only for a bank conflict, and a bank conflict needs a running dequeue. A full port whose egress is stopped therefore never holds its credits, and the other ports keep flowing.
+
+With ``NUM_CLASSES`` below 8, a class at or above ``NUM_CLASSES`` is queued, admitted and counted as ``NUM_CLASSES - 1``. The FIFO, the tables and the descriptor keep the original 3-bit class for the egress.
+
+Input FIFO
+~~~~~~~~~~
+
+``hqm_port_in`` holds five entries, each with word 0 and its sideband on one clock gate and word 1 on another, and no enable muxes. It counts headers whose word 0 is held and headers whose both words are held. The entry of a popped header is read once more for word 1 at the next edge. It cannot be overwritten before then, because the credit for that entry returns through one register in the partition and at least two at the top before the crossbar can send another header.
+
+Egress
+~~~~~~
+
+``hqm_port_out`` registers the dequeue bank's read data every cycle (word 0 in cycle B, word 1 in the next cycle A), writes it into the egress FIFO of six words, and stores each header's sideband once with word 0. A count of reserved words covers the words in the FIFO and those of running reads. It rises by two at the end of cycle A of a running dequeue and falls by one for each word moved to the output register. A dequeue starts only while the count is at most 4, so both of its words will have room.
+
+The output register loads when ``eg_ready`` is high or it holds no valid word. ``eg_ready`` thus drives one clock-gate enable, the valid flop and the FIFO's read pointer in the same cycle. It is the only partition port that is not registered, because a registered ready would send a word twice after each stall.
+
+Pipeline counts
+---------------
+
+Idle latency
+~~~~~~~~~~~~
+
+The idle latency is counted as "HQM interface" defines it. With every queue empty and no lane stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - E0
+     - ``hqm_ingress``
+     - word 0 stored
+   * - E1
+     - ``hqm_ingress``
+     - word 1 stored, request raised
+   * - E2
+     - allocator
+     - grant registered, word 0 on the lane
+   * - E3
+     - tap
+     - word 0 on ``xin_*``
+   * - E4
+     - ``hqm_port_in``
+     - word 0 in the input register (P0)
+   * - E5
+     - ``hqm_port_in``
+     - word 0 in the FIFO
+   * - E6
+     - ``hqm_admit``
+     - decision registered, word 1 in the FIFO
+   * - E7 or E8
+     - slot edge
+     - word 0 written, queue tables updated (E8 if the slot phase is off)
+   * - E8 or E9
+     - ``hqm_qtable``
+     - word 1 written, nonempty flag registered
+   * - E9 or E10
+     - dequeue slot edge
+     - word 0 and descriptor addresses captured
+   * - E10 or E11
+     - macro pins
+     - word 0 registered
+   * - E11 or E12
+     - ``hqm_port_out``
+     - word 0 in the egress FIFO
+   * - E12 or E13
+     - ``hqm_port_out``
+     - ``egr<p>_valid`` high with word 0
+
+That is 12 or 13 cycles against the limit of 14, as measured in simulation of the RTL. A lane stage would make it 13 or 14, so one stage is the most the limit allows. The workload run of the testbench measures it.
+
+Input FIFO and the credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit is taken at the grant and is back in the allocator only after the header has crossed the strip, entered the input FIFO, left it, and its pulse has returned. Let ``L`` be the number of edges from a grant to the first grant that can use the same credit again. A port takes one grant every two cycles at most, so it needs ``ceil(L / 2)`` credits, and that is the input FIFO depth in headers.
+
+.. list-table:: Credit loop, from the grant edge G, no lane stage
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Event
+   * - G
+     - allocator
+     - grant registered, credit taken, word 0 on the lane
+   * - G+1
+     - tap
+     - word 0 on ``xin_*``
+   * - G+2
+     - ``hqm_port_in``
+     - word 0 in the input register
+   * - G+3, G+4
+     - ``hqm_port_in``
+     - word 0, then word 1 in the FIFO
+   * - G+5 or G+6
+     - slot edge
+     - header popped, ``xin_credit`` registered
+   * - G+6 or G+7
+     - strip
+     - credit registered beside the tap
+   * - G+7 or G+8
+     - allocator
+     - a grant can use the returned credit
+
+``L`` is 7 or 8, as measured in simulation, so four credits would just cover it. We keep five (``PORT_IN_HEADERS``), which cover a loop of up to 10 edges. The rate then holds with up to two lane stages, and with the one stage that the latency allows there are two cycles to spare.
+
+Egress FIFO
+~~~~~~~~~~~
+
+In steady state, with a header dequeued every slot and ``eg_ready`` high, the reserved count seen in cycle B holds the two words of the header read at the last slot edge and one word of the header before it. A new dequeue adds two, so five words are needed to start one every slot. A FIFO of four words refused every other dequeue and gave three to four cycles per header. We use six words (``EGRESS_FIFO_WORDS``), which leaves one word of margin. In simulation of the partition, 40 queued headers drained in 80 cycles.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+All logic except the AXI4-Lite slave runs on ``clk`` (1.111 ns). ``axi_clk`` (2.222 ns) enters on its own port, divided from ``clk`` outside the block with rising edges aligned. Every path between the two is timed as synchronous, with no false path, clock group or synchronizer. A path between the clocks gets one ``clk`` period whichever way it runs. The partitions see ``clk`` only.
+
+The arrival of ``axi_clk`` may differ from that of ``clk`` by at most 10 ps ("HQM interface", section "Clock requirements at integration"). Our constraints add it to the uncertainty of paths between the two clocks, giving 43 ps for setup and 18 ps for hold there.
+
+Crossing between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the four-phase level handshake crosses between the domains. The AXI side raises a request level and holds it, with address, data and direction, until the core side raises its acknowledge with the response. The request then falls, and the acknowledge falls after it. A one-cycle pulse is never used, because a ``clk`` pulse can fall between two ``axi_clk`` edges and an ``axi_clk`` level is seen on two ``clk`` edges. After either reset no access starts until request and acknowledge are both low.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is registered at its port. Let S be the first edge at which that register holds 1. The stretcher holds the core reset for ``RESET_STRETCH`` (16) cycles after S. Its output then passes two registers (``RESET_STAGES``) to each partition's ``rst_n`` port, and the partition registers it once more inside. The top's own units (the skid buffers, the allocator, the taps and register-bus stages of each slice, and the register-bus root) take three registers instead, so every core unit sees its reset released after edge S+19 and does its first work at S+20. A credit pulse can therefore never arrive at a counter that is still in reset, and none is lost. Each partition, slice and stream has its own chain of reset registers, to be placed along the strip, and synthesis must keep these equal chains apart.
+
+A low ``rst_n`` sampled at edge S0 puts every core unit in reset from S0+5, and a one-cycle pulse does the same. The level that tells the AXI slave that the core is in reset rises after S0+1, ahead of the units, and falls after S+19. It is taken from the whole reset chain, so a one-cycle pulse cannot drop it early.
+
+A core reset alone empties every queue and returns tables, configuration and counters of the top and of each port to their reset values. Headers in flight are lost. The ingress and egress pipes take the same core reset, so each stream restarts at a header boundary on both sides. A register access waiting on the core side completes with SLVERR, and the AXI ready outputs stay low until the core leaves reset. AXI accesses held by the slave but not yet started wait and run normally afterwards.
+
+AXI reset
+~~~~~~~~~
+
+``axi_rst_n`` is registered once at its port on ``axi_clk`` and resets the slave directly. An AXI reset alone drops the slave's holding registers, request and responses while traffic continues. An access already on the core side completes there and raises its acknowledge. The core side then sees the request low, drops the acknowledge, and the response is discarded. The AXI ready outputs stay low after the reset until the core side is idle again, so the first access never takes a stale response.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. The first header presented when ``ing<i>_ready`` rises again, and the first AXI access presented when the AXI readies rise again, are served normally. The testbench resets each domain alone in mid-traffic and makes an access in the first cycle after each reset.
+
+Scan
+----
+
+Scan shift runs both clock ports at 100 MHz (10 ns). ASAP7 scan flops have no asynchronous reset, which is one reason every reset is synchronous. The flow swaps each flop for its scan twin after the floorplan and stitches the chains by location after global placement. A chain holds at most 400 flops and never mixes ``clk`` and ``axi_clk`` flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts.
+
+.. list-table:: Chain counts
+   :header-rows: 1
+
+   * - Level
+     - Flops (planned)
+     - Minimum at 400 a chain
+     - Chains
+   * - ``hqm_port``
+     - about 6,000
+     - 15
+     - 20 (``PORT_SCAN_CHAINS``)
+   * - ``hqm`` own
+     - about 5,600 to 7,800
+     - 20
+     - 24 (``TOP_SCAN_CHAINS``)
+
+The spare chains absorb a flop count up to a third above plan and keep room for the three B0 flops. The top has 24 + 8 x 20 = 184 chains in all. "HQM interface" gives the bit order of ``scan_in`` and ``scan_out``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 6:1 rectangle with ingress on the north edge, each egress stream on the south edge under its partition, and AXI4-Lite at the west end.
+
+- A north strip, the full length and 50 um high, holds the four skid buffers under their pin groups in the middle third, the allocator at the centre, and the eight taps and register-bus stages.
+- An AXI region of 30 um at the west end holds the AXI slave and the root of the register bus.
+- The eight partitions sit in one row under the strip, flush with the south core edge, with plain 10 um channels between them that hold no top cells.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition area ``A`` is cells and macros over 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``, 16.72 x 84 um
+     - 4
+     - 5,618
+   * - ``fakeram7_256x32``, 8.36 x 42 um
+     - 1
+     - 351
+   * - Scan flops, about 0.36 um2 each (``SDFHx1``)
+     - about 6,000
+     - 2,190
+   * - Other cells, about 0.09 um2 each
+     - about 14,000
+     - 1,310
+   * - Total
+     -
+     - 9,470
+
+``A`` = 9,470 / 0.52 = 18,200 um2. The flop count includes the input FIFO of five headers, the egress FIFO of six words, the counters, the bitmap and the tables.
+
+With partition width ``w``, height ``h``, a 50 um strip, the 30 um AXI region, seven channels of 10 um, and core margins of 5 um at each end and 2 um north and south, the 6:1 outline gives::
+
+    8w + 30 + 70 + 10 = 6 (h + 50 + 4)
+    w h = 18,200
+
+so ``h`` = 139 um and ``w`` = 131 um, and the die is 8 x 131 + 110 = 1,158 um by 193 um (6.0:1). These figures are redone from the first synthesis, and the die is fixed at RTL freeze.
+
+Strip
+~~~~~
+
+Over the partitions the top has only M7, which runs north to south, so the lanes and the register bus run east and west in the strip on M4 and M6. M2 is left to the cells. At pitches of 48 nm (M4) and 64 nm (M6) the strip offers 20.8 + 15.6 = 36.4 tracks per um, 1,820 tracks in 50 um, of which about 1,370 remain after the power grid. A cut beside the centre carries four lanes of 278 bits (1,112 nets), the register bus both ways (about 90), and the requests, tap selects and credits (about 50), so about 1,250 nets. The margin is about 10%, so the strip is checked at the top's first global route before anything else.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+Data runs from north to south. The partition has three bands:
+
+- North band: input FIFO, admission, tables, free list and the dequeue loop, next to the macros' address pins.
+- Macro band, 84 um high, west to east: [bank 0 low, mirrored] [bank 0 channel] [bank 0 high] [control column with the descriptor] [bank 1 low, mirrored] [bank 1 channel] [bank 1 high].
+- South band: bank read mux, egress FIFO and the ``eg_*`` pins, which drop straight to the die edge.
+
+Each bank's two macros face one channel with their pin edges. The macros have all pins on the west edge on M4. In R0 they run from read data at the south end, through write data, to address and enables at the north end, so the mirrored macro's pins face east into the channel. The descriptor macro is placed at the north end of the control column, so its address pins (35.4 to 40.9 um up its 42 um edge) line up with the header macros' address pins (78.4 to 83.6 um up their 84 um edge).
+
+Channel width. A bank's two macros have 2 x 267 = 534 signal pins, about 530 nets. M3 and M5 give 27.8 + 20.8 = 48.6 vertical tracks per um, so 530 nets need 10.9 um even if every net ran the full height. With the power straps and via spacing we take 15 um. A horizontal cut of the channel carries at most about 280 of these nets (256 write data bits and the address and enables above read data), against about 690 tracks, so the channel's risk is pin access rather than track count. It is judged at global route first.
+
+The macro band takes 2 x (16.72 + 15 + 16.72) = 96.9 um of the 131 um width, which leaves 34.1 um for the control column. The band takes 84 um of the 139 um height, which leaves 55 um for the north and south bands.
+
+Macro placement, pins, the blockages over the channels and the grid are scripts that find objects by query.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 33 ps setup and 8 ps hold uncertainty, and hold also at FF. The SRAM macros have only a typical Liberty view, so their timing carries a 10% derate, and every figure that rests on them is an estimate.
+
+The block's port budgets (ingress, egress and AXI4-Lite) are listed in "HQM integration notes", section "Port budgets". They are counted from the mean clock arrival.
+
+Both sides of the partition boundary are registered. The partition's own constraints give the outside of its ports these budgets:
+
+.. list-table:: Partition boundary budgets
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Reason
+   * - ``xin_*``, ``rb_*``
+     - 667
+     - 60% of the period, the tap and register-bus stage sit beside the partition
+   * - ``eg_*``
+     - 484
+     - the top's 444 plus 40 for the wire from the partition edge to the die edge
+
+``eg_ready`` shares the ``eg_*`` budget although it drives logic inside the partition in the same cycle.
+
+Power
+~~~~~
+
+The static IR limit of 3% per rail is split into 1.5% inside each partition and 1.5% at the top, because the two drops add. Each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_256x32`` 1 mW, so one partition's macros draw 4 x 3 + 1 = 13 mW.
+
+The top-level IR check loads each partition with its own power at its M6 supply pins: the 13 mW of its macros plus its measured logic and clock power. How the partition's load is given to the top-level analysis is settled at the first top-level power run.
+
+Layers and cells
+~~~~~~~~~~~~~~~~
+
+- Partitions route up to M6 and have their supply pins on M6. The top routes up to M7, and its M7 straps cross the partitions' supply pins.
+- SLVT cells make up at most 32% of the cells at each level.
+- The cell limits allow twice the estimate at each level, 40,000 per partition and 32,000 at the top, because synthesis settings alone move the count by half. The crossbar alone holds about 5,600 flops (skid buffers, launch and tap registers), so the top may land nearer 20,000 cells than 16,000.
+
+Our own scripts measure utilization, SLVT share, chain lengths, routing layers and the placement targets.
+
+Verification
+------------
+
+A Python reference model of the block and a self-checking top-level testbench are written from this document and "HQM interface" by an engineer who does not write the RTL. The partition is tested where it stands, in the top. Every simulation, on RTL and on netlists, uses the project's own models of the two SRAMs, because the kit's models OR each write into the stored word and start as X. The project's models do a plain write, return the old data on a read of the written address, return X when ``ce_in`` is low, and turn the whole array to X on an X address.
+
+The sustained workload prints ``FIGURE ingress_cycles_per_header`` and ``FIGURE egress_cycles_per_header`` (each at most 2.0, worst port, in steady state) and ``FIGURE idle_latency_cycles`` (at most 14), and gives the activity for power. Four streams carry at most two headers a cycle, so the ingress figure is measured on four ports at a time, each fed by its own stream. The egress figure is measured on all eight ports draining a backlog.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The queue protocol is checked in two Murphi models before the queue RTL is frozen. Both run at the smallest size at which requests collide: two classes and four cells in two banks of two, with a one-bit tag as the header data, which is enough to show any swap of two headers. ``make model`` builds each verifier with two threads, compiles it at ``-O2 -mcx16`` and runs it under a five-minute limit. A run fails on an assertion, an invariant, a deadlock, an unmet liveness property, a cover that is never hit, or the time limit.
+
+The queue model (``model/hqm_queue.m``) has admission, the free list, the queue table and the store as separate units that exchange messages. A message that a unit's state does not expect stops the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - From, to
+     - Meaning
+   * - ALLOC, CELL
+     - admission, free list
+     - cell request for an admitted header, and the cell granted
+   * - ENQUEUE
+     - admission, table
+     - class, cell and tag of an admitted header
+   * - WRITE, LINK
+     - table, store
+     - header words, and the descriptor of the old tail
+   * - DEQUEUE, HEADER
+     - table, store
+     - read of the head cell (with or without its descriptor), and the data returned
+   * - FREE, FREED
+     - table, free list, admission
+     - cell release, then the class count falls
+
+The free list grants any free cell, so every allocation order is covered, and the egress takes a header at any time. This model drops a header only when no cell is free, and leaves headroom and watermark to the slot model.
+
+The slot model (``model/hqm_slot.m``) takes one rule per clock edge and holds the partition's registers: the slot phase, an input FIFO of two headers, the admission decision and counts, head, tail, count and tail metadata per class, the descriptor and header macros, the free bitmap with its next-free registers, the running dequeue and enqueue, the registers at the macro pins, and the egress room. Its timing is that of `The slot`_ to `Admission`_ above. It runs from reset in three configurations: R = 2 and W = 4 on both classes (no shared pool, the review case), R = 1 and W = 0 on class 0 with R = 0 and W = 3 on class 1 (watermark below headroom), and the reset values.
+
+Both models check:
+
+- ownership: a cell is free exactly when the checker holds it free, granted only when free, enqueued only when granted, dequeued only from its own class, and freed only while leaving;
+- data and order: the words and metadata of each header come out with the tag admitted, in admission order per class;
+- list structure: every class list runs from its head through the descriptors to its tail and holds its own cells and tags in order (in the slot model in every state, pending writes included);
+- deadlock: from every state, a state with every queue empty, every cell free and nothing in flight is reachable.
+
+The slot model also checks that no header is dropped while its class is below its headroom, that an admitted header waits only for a bank conflict, that the enqueue and dequeue of one slot never use one bank, and that the admission count equals the queued headers plus the one being read plus the one waiting. Covers show that each bypass and the conflict, drop and review cases are reached.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (2 threads)
+     - Memory
+   * - queue
+     - 1,536,019
+     - 7,026,266
+     - 79 s
+     - about 240 MB
+   * - slot
+     - 864,650
+     - 2,762,478
+     - 49 to 53 s
+     - about 60 MB
+
+``make model-mutants`` edits copies of the models and expects a counterexample from each. All seven are caught: a repeated class taking its head from the table, the head after a last-header dequeue taken from the descriptor, the admission count falling at the dequeue select, an enqueue bank chosen without regard to the dequeue, and, in the queue model, the count falling when the dequeue starts, the store taking a later message first, and a single header read with its descriptor. Each counterexample is kept as a directed test case in ``tests/cases/``. A further case came from a run of the slot model at three cells per bank with one class and one tag value (88,110 states, 2 s, not part of ``make model``), the only size at which an enqueue loses two conflicts in a row.
+
+The models leave out:
+
+- headroom and watermark writes while traffic runs, the register bus and the counters;
+- the B0 rule, since both models are A0;
+- the crossbar, the credits and the input FIFO depth (a header arrives whole, at most one a slot), and the egress FIFO holds two headers instead of three;
+- more than two classes, the mapping of classes at or above ``NUM_CLASSES``, and resets;
+- separate header words, so a mix of word 0 of one header with word 1 of another is seen only through the word check at the read.
+
+The models' writer had to decide these points:
+
+- The store takes writes, links and reads in the order the table issues them. In the slot pipeline the timing gives that order, because a link is written one edge after the slot edge, before the next slot edge that can read it.
+- The model clears a descriptor and a header entry when the cell is read, so any later use of stale content is an error. The RTL does not clear them.
+- The admission count rises at the decision and falls two edges after the dequeue select. A header decided inside that window sees the old count and can be dropped. The interface allows it, because the class is not yet below its headroom, but a test of the review case must place the arrival after the fall.
+- A link may be written into the last header of a class while that header is read. It is harmless, and the slot model covers it.
+
+ECO for B0
+----------
+
+A0 ships as described above. For B0 the ingress-pipe team asked that an enqueue which has lost two bank conflicts in a row wins the next one. The change adds a two-bit loss counter and a flag to ``hqm_bank_ctrl``, with new terms on the bank select, the macro enables and a dequeue stall in the dequeue loop, about 40 gates and 3 flops. In B0 the dequeue waits one slot when the enqueue wins, so an enqueue waits at most two slots.
+
+- Macros, pins, outline, clock tree and power grid stay frozen, and at most 150 existing cells per partition move.
+- The new flops join existing clock leaves and scan chains.
+- A0 keeps at least 60 ps of setup slack on the paths that the change touches, and free placement sites near ``hqm_bank_ctrl``.
+- The change edits the partition master, so all eight instances change.
+
+The A0 RTL and scripts stay as they are, so that ``make`` rebuilds the A0 database. The RTL change is a patch in ``eco/`` that ``make`` applies to a copy. The ECO is a script on the routed A0 database of ``hqm_port``, and the changed netlist is proved equivalent to the patched RTL. B0 has its own sign-off configuration (variant ``b0``) with the same limits and a table of what is frozen. Both revisions are delivered.
