@@ -27,6 +27,20 @@ package hqm_pkg;
   parameter int RB_ADDR_WIDTH = 10;             // word address inside one 4 KB region
   parameter int RB_DATA_WIDTH = 32;
 
+  // CROSSBAR
+  parameter int LANE_WIDTH = DATA_WIDTH + 1 + CLASS_WIDTH + LENGTH_WIDTH + SOURCE_WIDTH;
+  parameter int LANE_STAGES = 0;                // lane and tap select registers, equal on every lane
+
+  // RESET AND IDENTITY
+  parameter int RESET_STRETCH = 16;             // core reset hold after rst_n rises
+  parameter int RESET_STAGES = 2;               // stages from the stretcher to a partition rst_n
+  parameter logic [31:0] BLOCK_ID = 32'h4851_4D00;
+
+  // PARTITION INTERNALS
+  parameter int META_WIDTH = CLASS_WIDTH + LENGTH_WIDTH + SOURCE_WIDTH;   // {class, length, source}
+  parameter int DESC_WIDTH = 32;                // {spare, metadata, next cell}
+  parameter int HDR_ADDR_WIDTH = 8;             // {cell[6:0], word} inside one bank
+
   // SCAN
   parameter int PORT_SCAN_CHAINS = 20;
   parameter int TOP_SCAN_CHAINS = 24;
