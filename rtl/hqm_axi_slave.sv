@@ -208,7 +208,7 @@ module hqm_axi_slave (
   end
 
   // CHECKS
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n) !request || state == WAIT_ACK);
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n) !(start_write || start_read) || (!acknowledge && !core_busy));
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !request || state == WAIT_ACK);
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !(start_write || start_read) || (!acknowledge && !core_busy));
 
 endmodule

@@ -128,8 +128,8 @@ module hqm_ingress
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !take || ing_last == write_pointer[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant && second_word));
-  assert property (@(posedge clk) disable iff (!rst_n) !grant || request);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || ing_last == write_pointer[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant && second_word));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant || request);
 
 endmodule

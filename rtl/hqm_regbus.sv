@@ -199,7 +199,7 @@ module hqm_regbus
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !chain_valid[NUM_PORTS]);
-  assert property (@(posedge clk) disable iff (!rst_n) !response_ready || state == WAIT_RESPONSE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !chain_valid[NUM_PORTS]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !response_ready || state == WAIT_RESPONSE);
 
 endmodule

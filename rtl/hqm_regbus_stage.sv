@@ -79,6 +79,6 @@ module hqm_regbus_stage
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(rb_resp_valid && east_resp_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rb_resp_valid && east_resp_valid));
 
 endmodule

@@ -94,8 +94,8 @@ module hqm_xbar_alloc
     assign held = credits[port];
     assign lanes = tap_select[port];
 
-    assert property (@(posedge clk) disable iff (!rst_n) held <= CREDIT_WIDTH'(PORT_IN_HEADERS));
-    assert property (@(posedge clk) disable iff (!rst_n) (lanes & (lanes - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held <= CREDIT_WIDTH'(PORT_IN_HEADERS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lanes & (lanes - 1'b1)) == '0);
   end
 
 endmodule
