@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. Every fix below is in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The kit's SRAM models OR each write into the stored word and start as X. The first descriptor link reads back as ``XXXX_XXX1``, the next head becomes X and the array then turns to X. Preloaded with zeros, a reused cell reads old OR new data and a list jumps to a wrong cell.
      - critical
      - The project writes its own model of each macro (plain write, X read data when ``ce_in`` is low, array X on an X address) and uses it in every simulation.
-     - Bench run fill, which fills every port, drains it and fills the same cells again with other data. Every bench run on RTL and netlists.
+     - Bench run fill, which fills every port, drains it and fills the same cells again with other data. All bench runs on RTL and netlists.
    * - R2
      - ``eg_ready`` registered at the partition boundary. A word taken at one edge is still presented in the next cycle and is taken twice.
      - major
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The enqueue wrote word 0 while word 1, two cycles late after a gap on the ingress stream, had not reached the partition.
      - major
      - Grants cover whole headers whose words travel back to back. The enqueue starts only when both words are in the input FIFO.
-     - Bench runs priority and random, with random gaps inside headers on every stream, checked against the reference model.
+     - Bench runs priority and random, with random gaps inside headers on all streams, checked against the reference model.
    * - R5
      - A class at count 0 with headroom 0 takes a cell reserved for another class, which later loses a header below its headroom. With no free cell the enqueue waited, the port's credits ran out and all four streams stopped. A watermark below the headroom, or both at 0 after reset, dropped every header.
      - critical
@@ -40,8 +40,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R6
      - A core reset in mid-traffic cut a header in half on a stream. A reset reaching the allocator two edges before the partitions let a credit return into a fresh counter (five credits for four headers). A one-cycle reset pulse could fall between two ``axi_clk`` edges.
      - major
-     - Core reset stretched and delivered to every core unit after equal stages. The ingress and egress pipes take the same core reset (integration notes). The AXI side sees the stretched reset as a level.
-     - Bench run core_reset: a one-cycle pulse in mid-traffic with a read of ``u_port7`` waiting, then full-rate traffic on every port with header and credit counts checked, and an access in the first cycle after the reset.
+     - Core reset stretched and delivered to all core units after equal stages. The ingress and egress pipes take the same core reset (integration notes). The AXI side sees the stretched reset as a level.
+     - Bench run core_reset: a one-cycle pulse in mid-traffic with a read of ``u_port7`` waiting, then full-rate traffic on all ports with header and credit counts checked, and an access in the first cycle after the reset.
    * - R7
      - An AXI reset during a read of ``u_port7`` let the first write after the reset take the read's response. A pulse between the domains could be missed or a level seen twice.
      - major
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With a mid-lane stage the top's pipeline holds about 7,800 flops, nearly half of the 16,000-cell estimate, while one stage reaches the far tap in about 600 ps.
      - major
      - No lane stage unless placed timing needs one. The top may reach 20,000 cells and the 32,000 limit stands.
-     - First synthesis count of the top and placed timing of the lanes, in a run record.
+     - First synthesis count of the top (24,161 cells, 8,980 flops) and placed timing of the lanes, in a run record. At first placement the longest lanes have 17 ps of slack without a stage. Routed timing is not yet run.
    * - R10
      - The ``rb_*`` pins of ``u_port7`` are about 1,000 um from the root, so the 60% outside budget of the partition's ``rb_*`` ports cannot be met.
      - major
      - The register bus is registered once per slice along the strip.
-     - Flat timing across the hierarchy, and the top's placed timing on the register bus.
+     - Flat timing across the hierarchy, and the top's placed timing on the register bus. Planned, not yet run.
    * - R11
      - Four streams carry at most two headers a cycle, so a workload on all eight ports gives 4.0 cycles per header at every port.
      - minor
@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``axi_clk`` arrives 10 ps after ``clk``. A hold path from ``clk`` to ``axi_clk`` timed with 8 ps of uncertainty fails on silicon.
      - major
      - The arrivals may differ by at most 10 ps, a requirement on integration. The constraints add 10 ps to setup and hold uncertainty between the clocks (43 and 18 ps).
-     - Timing sign-off of the top in functional mode at SS and FF.
+     - Timing sign-off of the top in functional mode at SS and FF. Planned, not yet run.
    * - R16
      - The top's IR analysis loads the partitions evenly or not at all. Each level shows 1.5%, but the drop at a partition's M6 pins under its SRAMs is higher, and the sum passes 3%.
      - major
@@ -96,4 +96,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Eight classes with headroom 32 hold 32 headers each and fill the port. A dequeue of class c lowers its count at once, but the freed cell is not yet visible to the allocator. A header of class c arriving in that cycle is below its headroom and finds no cell, so it is dropped.
      - critical
      - The class count that admission uses falls only when the freed cell is visible to the allocator.
-     - Bench run admission (every class at its headroom and every cell used, then one dequeue), and the slot model's check of the same case.
+     - Bench run admission (each class at its headroom and all cells used, then one dequeue), and the slot model's check of the same case.

@@ -39,25 +39,28 @@ Resets
 Port budgets
 ------------
 
-Each budget is the delay the chip may use outside the block, counted from the mean clock arrival at the block's clock port.
+Each budget is the delay the chip may use outside the block, on inputs and on outputs alike, counted from the mean clock arrival at the block's clock port. The minimum delay outside is taken as 0 for hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output budget (ps)
-   * - ``ing*``
+     - Budget (ps)
+   * - ``ing*``, ``rst_n``
      - ``clk``
      - 500
    * - ``egr*``
      - ``clk``
      - 444
-   * - ``s_axi_*``
+   * - ``s_axi_*``, ``axi_rst_n``
      - ``axi_clk``
      - 1,111
+   * - ``scan_en``, ``scan_in``, ``scan_out``, scan shift
+     - ``clk``
+     - 4,000
 
-Each port is timed with a kit buffer driving its input and a fixed load on its output. The constraints of the delivered views give both.
+``rst_n`` comes from the chip's reset logic beside the ingress pipes and takes their budget. In functional mode the scan ports get 444 ps so that no port is left unconstrained, although they carry no functional traffic. Each input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output with a 4 fF load. The timing models are written without the input driver, so each arc holds only the block's own delay.
 
 Views
 -----
@@ -82,7 +85,7 @@ Each revision is delivered with views of the block and of its partition. The par
    * - GDS
      - Full layout. The block's GDS holds the partitions.
 
-The SRAM macros have a typical Liberty view only, so the timing arcs of the block and of the partition rest partly on derated typical data and are estimates. The timing models are written from constraints without the ports' driving cells, so each arc carries only the block's own delay.
+The SRAM macros have a typical Liberty view only, so the timing arcs of the block and of the partition rest partly on derated typical data and are estimates.
 
 Scan
 ----

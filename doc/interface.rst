@@ -222,7 +222,7 @@ A header that reaches the head of the input FIFO is admitted or dropped. For its
 
 A dropped header is counted in ``DROP_COUNT[c]`` and leaves the input FIFO like an admitted one, returning its credit. A class below its headroom never loses a header while the sum of headroom was unchanged since its count was last below its headroom. A cell freed by a dequeue counts as free for admission, and the class count falls, in the same cycle, so a class that is below its headroom because of a dequeue always finds its cell. The third case arises only after headroom was raised while the port held headers.
 
-The dequeue sends the stored header of the highest class number that has one. Within a class, headers leave in the order they were admitted. Each port starts at most one header every two cycles on its egress.
+The dequeue sends the stored header of the highest class number that has one. A header leaves its cell when it is read into the egress FIFO, so a port whose egress is stopped holds up to 256 headers in its cells and up to three more in its egress FIFO and output register. Within a class, headers leave in the order they were admitted. Each port starts at most one header every two cycles on its egress.
 
 The enqueue of an admitted header waits only for a bank conflict, a slot in which the only bank with a free cell is the one that the dequeue reads. The dequeue wins every bank conflict, and the enqueue waits for the first slot without one. The wait lasts as long as the dequeue keeps reading the only bank with free cells, which can be over a hundred slots after one bank has filled.
 
@@ -324,14 +324,14 @@ The AXI4-Lite slave has a 16-bit byte address and 32-bit data. The low two addre
      - ``OCCUPANCY[c]``
      - RO
      - 0
-     - [8:0] headers stored in class ``c``
+     - [8:0] cells held by class ``c``: counted from its admission until its cell is free again
    * - ``0x120``
      - ``CELLS_USED``
      - RO
      - 0
-     - [8:0] headers stored in the port
+     - [8:0] cells held in the port, counted as for ``OCCUPANCY``
 
-``c`` runs from 0 to ``NUM_CLASSES - 1``. An address in a used region that names no register, or a class at or above ``NUM_CLASSES``, gives DECERR. A write to a read-only register gives SLVERR and changes nothing.
+``c`` runs from 0 to ``NUM_CLASSES - 1``. An address in a used region that names no register, or a class at or above ``NUM_CLASSES``, gives DECERR. A write to a read-only register gives SLVERR and changes nothing. DECERR is judged first, then SLVERR, so a write with no strobe set to an unmapped or read-only address still gets its error.
 
 A write to ``CLASS_CFG[c]`` that would make the sum of headroom over all classes exceed 256 is refused with SLVERR and changes nothing. A write with no strobe set changes nothing and answers OKAY.
 
@@ -340,7 +340,7 @@ The counters are exact once the port has been idle for 32 cycles. ``DEQ_COUNT`` 
 Resets
 ------
 
-Both resets are synchronous and active low. Each is registered at its port. The core reset is stretched inside the block: the core logic stays in reset for 16 cycles after ``rst_n`` is seen high, and every core unit, the partitions included, leaves reset at the same edge.
+Both resets are synchronous and active low. Each is registered at its port. The core reset is stretched inside the block: every core unit, the partitions included, leaves reset at the same edge, 19 cycles after the first edge at which the port register holds ``rst_n`` high. The first transfer can be taken one cycle later.
 
 No port accepts a transfer while the logic behind it is in reset. ``ing<i>_ready`` and ``egr<p>_valid`` are low while the core logic is in reset, and every AXI ready output is low while either domain is in reset.
 
@@ -358,7 +358,7 @@ No port accepts a transfer while the logic behind it is in reset. ``ing<i>_ready
    * - First access after a reset
      - An AXI access presented in the first ``axi_clk`` cycle in which the ready outputs are high again is served normally. A header presented in the first cycle in which ``ing<i>_ready`` is high again is taken normally.
 
-The AXI slave and the core side pass each register access by a four-phase level handshake: the request level is held with its address and data until the acknowledge level rises, then both return to low before the next access. After either reset, no access starts until both levels are low.
+The AXI slave and the core side pass each register access by a four-phase level handshake: the request level is held with its address and data until the acknowledge level rises, then both return to low before the next access. A third level from the core side is high while an access is under way there. After either reset, no access starts until all three levels are low, because after an AXI reset alone a low acknowledge does not show that the core side has finished.
 
 Clock requirements at integration
 ---------------------------------

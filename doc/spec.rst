@@ -5,7 +5,7 @@ HQM is the trimmed-header queue manager of one slice of the switch. When the sha
 
 The block is built in ASAP7 for 900 MHz as two levels. The top ``hqm`` holds the ingress buffers, the 4x8 crossbar, the register bus and the AXI4-Lite slave. The partition ``hqm_port`` is hardened once and placed eight times (``u_port0`` to ``u_port7``, west to east), one per port. What is seen at the ports and registers, and the outcome wherever requests meet, is given in "HQM interface". This document says how the block does it, and how it is clocked, tested, laid out and changed for B0.
 
-Sizes come from ``hqm_pkg``. The class count ``NUM_CLASSES`` moves the partition size most. We plan on 8, and every unit works with any value from 4 to 8.
+Sizes come from ``hqm_pkg``. The class count ``NUM_CLASSES`` moves the partition size most. We plan on 8, and the units work with any value from 4 to 8.
 
 Units
 -----
@@ -19,7 +19,7 @@ Units
      - Contents
    * - ``hqm_ingress`` (4)
      - top
-     - Skid buffer of two headers per stream, under the stream's pin group. Sends valid and destination port to the allocator and launches granted words onto the stream's lane.
+     - Skid buffer of two headers per stream, under the stream's pin group. Sends a request and the destination port to the allocator and launches granted words onto the stream's lane.
    * - ``hqm_xbar``
      - top
      - Allocator at the centre (round robin and credits per port), four broadcast lanes, one tap per partition.
@@ -63,7 +63,7 @@ Units
      - partition
      - Port registers and counters of "HQM interface", section "Registers".
 
-SRAMs, clock gates and any other kit cell are used only through wrappers (``hqm_sram_hdr``, ``hqm_sram_desc``, ``hqm_clock_gate``). The kit macros are ``fakeram_256x128`` and ``fakeram7_256x32``. Their read data is valid only in the cycle after the read, so it is registered at the macro pins and used one cycle later.
+SRAMs, clock gates and any other kit cell are used only through wrappers (``hqm_sram_hdr``, ``hqm_sram_desc``, ``hqm_clock_gate``). The kit macros are ``fakeram_256x128`` and ``fakeram7_256x32``. Their read data is valid only in the cycle after the read. It is therefore registered at the macro pins and used one cycle later.
 
 Top level
 ---------
@@ -71,11 +71,11 @@ Top level
 Ingress and grant
 ~~~~~~~~~~~~~~~~~
 
-Each stream's skid buffer is a word FIFO of four entries (two headers), each entry on its own clock gate. ``ing<i>_ready`` comes straight from a register and is high while fewer than four words are held, so the stream still takes a header every two cycles. The sideband (port, class, length) is stored once per header with word 0. The ``last`` bit on the lane comes from the word's position, and ``ing<i>_last`` is only checked by an assertion.
+Each stream's skid buffer is a word FIFO of four entries (two headers), each entry on its own clock gate. ``ing<i>_ready`` comes straight from a register and is high while fewer than four words are held, which lets the stream take a header every two cycles. The sideband (port, class, length) is stored once per header with word 0. The ``last`` bit on the lane comes from the word's position, and ``ing<i>_last`` is only checked by an assertion.
 
 A stream asks the allocator for a grant only when both words of its oldest header are held. A gap between the two words on the ingress stream therefore delays the request and never splits a header on the lane. Compared with a request on word 0 alone this costs one cycle of idle latency (see `Idle latency`_). Only the request and the destination port go to the allocator. The 256-bit words stay under the stream's pin group until granted.
 
-The launch register loads every cycle from the word after the read pointer, so the head's word 0 is on the lane from the grant edge and word 1 follows at the next edge.
+The launch register loads every cycle from the entry that the read pointer moves to, so the head's word 0 is on the lane from the grant edge and word 1 follows at the next edge.
 
 Allocator
 ~~~~~~~~~
@@ -86,7 +86,7 @@ Every stream asks for one port at a time, so the allocator is eight independent 
 - port ``p`` was not granted at the last edge;
 - the credit count of ``p`` is above zero, or a returned credit arrives in this cycle.
 
-The choice among requesting streams is round robin, starting after the stream granted last. A grant is registered and takes one credit. The stream and the port are each busy for the two cycles of the header, so their next grant comes two edges later at the earliest.
+The choice among requesting streams is round robin, starting after the stream granted last. A grant is registered and takes one credit. The stream and the port are each busy for the two cycles of the header, and their next grant comes two edges later at the earliest.
 
 Each credit count starts at ``PORT_IN_HEADERS`` (5) when the core leaves reset. It rises one edge after each ``xin_credit`` pulse, which is registered in the strip beside the tap. An assertion checks that it never exceeds ``PORT_IN_HEADERS``.
 
@@ -97,14 +97,14 @@ Granted words run on four broadcast lanes, one per stream. A lane is the stream'
 
 At each partition the tap ANDs and ORs the four lanes by its select and registers the word onto ``xin_*`` (the crossbar register). ``xin_valid`` is the registered OR of the select, and the data registers load every cycle and carry zero when idle.
 
-There is no lane register stage (``LANE_STAGES`` = 0). If placed timing ever calls for one, the stages are equal for all four streams to any one partition, the tap select is delayed by the same count, and the credit loop is counted again. ``LANE_STAGES`` is one parameter that applies to every lane and every tap select. Unequal stages would let the words of two streams, granted to one port two cycles apart, meet at its tap register in the same cycle. Each stage adds one edge to the idle latency and to the credit loop, and `Idle latency`_ shows that one stage is the most the latency limit allows.
+There is no lane register stage (``LANE_STAGES`` = 0). If placed timing ever calls for one, the stages are equal for all four streams to any one partition, the tap select is delayed by the same count, and the credit loop is counted again. ``LANE_STAGES`` is one parameter that applies to all lanes and tap selects. Unequal stages would let the words of two streams, granted to one port two cycles apart, meet at its tap register in the same cycle. Each stage adds one edge to the idle latency and to the credit loop, and `Idle latency`_ shows that one stage is the most the latency limit allows. At the top's first placement the longest lanes (stream 0 to ``u_port7`` and stream 3 to ``u_port0``) meet the period without a stage, with 17 ps of slack before routing.
 
 Register bus
 ~~~~~~~~~~~~
 
 The AXI4-Lite slave on ``axi_clk`` takes one access at a time. AW, W and AR each have a holding register, and their readies are registers that are high while the holding register is free and the slave is online. Write address and write data may arrive in either order, and a write starts when both are held and no write response is pending. A read and a write waiting together are served alternately. The slave passes each access to ``hqm_regbus`` on ``clk`` as described in `Crossing between the clocks`_.
 
-``hqm_regbus`` decodes address bits 15 to 12. Region 0 holds the top registers, regions 1 to 8 are ports 0 to 7, and regions 9 to 15 answer DECERR. The top registers answer one edge after the access is issued. An access to port ``p`` travels east one stage per edge, as a one-cycle ``rb_valid`` with ``rb_addr`` (byte address bits 11 to 2), data and strobes, and its one-cycle response travels back west in the same way. There is one stage per slice in each direction, so a partition's ``rb_*`` ports always connect to the stage beside it. A request reaches ``u_port<p>`` ``p`` + 1 edges after issue, and its response reaches the root ``p`` + 1 edges after ``rb_resp_valid``. Only one access is on the bus at a time.
+``hqm_regbus`` decodes address bits 15 to 12. Region 0 holds the top registers, regions 1 to 8 are ports 0 to 7, and regions 9 to 15 answer DECERR. The top registers answer one edge after the access is issued. An access to port ``p`` travels east one stage per edge, as a one-cycle ``rb_valid`` with ``rb_addr`` (byte address bits 11 to 2), data and strobes, and its one-cycle response travels back west in the same way. There is one stage per slice in each direction, and a partition's ``rb_*`` ports connect to the stage beside it. A request reaches ``u_port<p>`` ``p`` + 1 edges after issue, and its response reaches the root ``p`` + 1 edges after ``rb_resp_valid``. Only one access is on the bus at a time.
 
 Inside the partition the request is registered on arrival. Reads, errors and writes with no strobe set answer at the next edge. A ``CLASS_CFG`` write with strobes answers five edges after arrival, because the new headroom must reach the shared-use count first (see `Admission`_).
 
@@ -114,7 +114,7 @@ Partition
 The slot
 ~~~~~~~~
 
-Each partition runs a two-cycle slot whose phase starts at reset and runs free. Cycle A follows the slot edge and cycle B ends at the next one. Every decision of a slot (dequeue, enqueue, bank choice, cells, macro enables and word-0 addresses) is made in cycle B and takes effect at the slot edge. The word-1 accesses and the descriptor link write follow one edge later, from registers.
+Each partition runs a two-cycle slot whose phase starts at reset and runs free. Cycle A follows the slot edge and cycle B ends at the next one. All decisions of a slot (dequeue, enqueue, bank choice, cells, macro enables and word-0 addresses) is made in cycle B and takes effect at the slot edge. The word-1 accesses and the descriptor link write follow one edge later, from registers.
 
 In every slot the dequeue reads one header from one bank and the enqueue writes one header into the other bank. A macro access captured at an edge is performed in the cycle after it:
 
@@ -134,7 +134,7 @@ In every slot the dequeue reads one header from one bank and the enqueue writes 
      - read of the head cell (dequeue)
      - write of the old tail's entry (link)
 
-The header address is {cell[6:0], word} and the bank is cell[7]. Every macro sees at most one access a cycle.
+The header address is {cell[6:0], word} and the bank is cell[7]. No macro sees more than one access a cycle.
 
 Dequeue loop
 ~~~~~~~~~~~~
@@ -157,7 +157,7 @@ The dequeue of one header closes in two cycles. Counted from a slot edge S:
    * - S+2
      - Next slot edge. The head of the class read at S is updated if the class is still nonempty. The admission count of that class falls, because the freed cell is in the next-free register from this edge.
 
-When the same class is chosen in two slots in a row, its new head comes straight from the registered descriptor, because the head table is written at the same edge as the new read. An assertion in ``hqm_deq`` checks that such a class reads the cell that the descriptor register took one edge earlier, so the loop closes in two cycles. Cycle B is the long path of the partition. The review estimated it at about 630 ps of the 1,111 ps period at SS with the derated macro. That figure is an estimate, because it rests on the macros' typical-only view, and it leaves the B0 reserve below intact.
+When the same class is chosen in two slots in a row, its new head comes straight from the registered descriptor, because the head table is written at the same edge as the new read. An assertion in ``hqm_deq`` checks that such a class reads the cell that the descriptor register took one edge earlier, which shows that the loop closes in two cycles. Cycle B is the long path into the macros. The review estimated it at about 630 ps of the 1,111 ps period at SS with the derated macro. At the first placement of the partition it reaches the header macros' address pins at about 817 ps, with 211 ps of slack, which keeps the B0 reserve of 60 ps. Both figures are estimates, because they rest on the macros' typical-only view.
 
 Enqueue
 ~~~~~~~
@@ -201,7 +201,7 @@ Two cases need no bypass. An enqueue to a class whose only header is dequeued in
 Bank choice and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dequeue runs in a slot when some class is nonempty and the egress has room. Its bank is fixed by its head cell, and the enqueue takes its cell from the other bank. In a slot without a dequeue the enqueue takes bank 0 if it has a free cell and bank 1 otherwise. A bank conflict is a slot in which an admitted header waits and the only free cells are in the dequeue's bank. In A0 the dequeue wins and the enqueue waits for a slot without a conflict. That wait has no short bound. When a port was filled with its egress stopped, bank 0 first and then bank 1, an arrival after the first dequeue waits about 127 slots while the egress drains bank 0, Meanwhile the port's input FIFO fills and its credits run out, and a stream whose oldest header is for that port stops too. The B0 change (`ECO for B0`_) bounds the wait at two slots. Bank select, macro enables and the dequeue and enqueue go terms all sit in ``hqm_bank_ctrl``.
+The dequeue runs in a slot when some class is nonempty and the egress has room. Its bank is fixed by its head cell, and the enqueue takes its cell from the other bank. In a slot without a dequeue the enqueue takes bank 0 if it has a free cell and bank 1 otherwise. A bank conflict is a slot in which an admitted header waits and the only free cells are in the dequeue's bank. In A0 the dequeue wins and the enqueue waits for a slot without a conflict. That wait has no short bound. When a port was filled with its egress stopped, bank 0 first and then bank 1, an arrival after the first dequeue waits about 127 slots while the egress drains bank 0. Meanwhile the port's input FIFO fills and its credits run out, and a stream whose oldest header is for that port stops too. The B0 change (`ECO for B0`_) bounds the wait at two slots. Bank select, macro enables and the dequeue and enqueue go terms all sit in ``hqm_bank_ctrl``.
 
 Free-cell allocation
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +211,7 @@ Free-cell allocation
 Admission
 ~~~~~~~~~
 
-The drop rules and the headroom guarantee are those of "HQM interface", section "Queues, admission and dequeue". Each class has a headroom ``R`` and a watermark ``W``. Their reset values make the port one shared pool before software writes anything, and the register refuses a headroom sum over 256, so the shared pool is never negative ("HQM interface", section "Registers").
+The drop rules and the headroom guarantee are those of "HQM interface", section "Queues, admission and dequeue". Each class has a headroom ``R`` and a watermark ``W``. Their reset values make the port one shared pool before software writes anything, and the register refuses a headroom sum over 256, so the shared pool cannot go negative ("HQM interface", section "Registers").
 
 The implementation keeps these rules:
 
@@ -219,9 +219,9 @@ The implementation keeps these rules:
 - The counts include every header already admitted, including one waiting for its slot.
 - The shared use (the sum over classes of ``max(0, N - R)``) is a register. It rises by one when a class at or above its headroom rises, falls by one when a class above its headroom falls, and stays when both happen to one class at one edge.
 - The pool (256 minus the sum of ``R``) is a register too. A ``CLASS_CFG`` write computes ``pool + R_old - R_new`` and answers SLVERR if it is negative.
-- The class count that admission uses, and the count of cells in use, fall only at the edge where the freed cell reaches the next-free register (S+2 of the dequeue). A class that is below its headroom after a dequeue from a full buffer therefore always finds its cell. The dequeue keeps its own count, which falls at S, for its empty check.
-- When a headroom write is stored at edge t, admission works out the class's excess under the new and the old headroom in the next cycle and their difference in the cycle after, and adds it to the shared use at t+3. No header is decided from t to t+3. The write response leaves at t+2, so every header decided after the response uses the new values.
-- A dropped header leaves the input FIFO and returns its credit like a queued one. The enqueue never waits for a free cell, only for a bank conflict, and a bank conflict needs a running dequeue. A full port whose egress is stopped therefore never holds its credits, and the other ports keep flowing.
+- The class count that admission uses, and the count of cells in use, fall only at the edge where the freed cell reaches the next-free register (S+2 of the dequeue). A class that is below its headroom after a dequeue from a full buffer therefore always finds its cell. The dequeue keeps a separate count, which falls at S, for its empty check.
+- When a headroom write is stored at edge t, admission works out the class's excess under the new and the old headroom in the next cycle and their difference in the cycle after, and adds it to the shared use at t+3. No header is decided from t to t+3. The write response leaves at t+2, so headers decided after the response use the new values.
+- A dropped header leaves the input FIFO and returns its credit like a queued one. The enqueue never waits for a free cell, only for a bank conflict, and a bank conflict needs a running dequeue. A full port whose egress is stopped therefore always returns its credits, and the other ports keep flowing.
 
 With ``NUM_CLASSES`` below 8, a class at or above ``NUM_CLASSES`` is queued, admitted and counted as ``NUM_CLASSES - 1``. The FIFO, the tables and the descriptor keep the original 3-bit class for the egress.
 
@@ -243,7 +243,7 @@ Pipeline counts
 Idle latency
 ~~~~~~~~~~~~
 
-The idle latency is counted as "HQM interface" defines it. With every queue empty and no lane stage:
+The idle latency is counted as "HQM interface" defines it. With all queues empty and no lane stage:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ The idle latency is counted as "HQM interface" defines it. With every queue empt
      - ``hqm_port_out``
      - ``egr<p>_valid`` high with word 0
 
-That is 12 or 13 cycles against the limit of 14, as measured in simulation of the RTL. A lane stage would make it 13 or 14, so one stage is the most the limit allows. The workload run of the testbench measures it.
+That is 12 or 13 cycles against the limit of 14. The workload run of the testbench measures it from every stream to every port and reports 13 on the RTL, the worse slot phase. A lane stage would make it 13 or 14, so one stage is the most the limit allows.
 
 Input FIFO and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +326,7 @@ A credit is taken at the grant and is back in the allocator only after the heade
      - allocator
      - a grant can use the returned credit
 
-``L`` is 7 or 8, as measured in simulation, so four credits would just cover it. We keep five (``PORT_IN_HEADERS``), which cover a loop of up to 10 edges. The rate then holds with up to two lane stages, and with the one stage that the latency allows there are two cycles to spare.
+``L`` is 7 or 8, as measured in simulation, so four credits would just cover it. We keep five (``PORT_IN_HEADERS``), which cover a loop of up to 10 edges. The rate then holds with up to two lane stages, and with the one stage that the latency allows a cycle is still to spare.
 
 Egress FIFO
 ~~~~~~~~~~~
@@ -339,21 +339,21 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-All logic except the AXI4-Lite slave runs on ``clk`` (1.111 ns). ``axi_clk`` (2.222 ns) enters on its own port, divided from ``clk`` outside the block with rising edges aligned. Every path between the two is timed as synchronous, with no false path, clock group or synchronizer. A path between the clocks gets one ``clk`` period whichever way it runs. The partitions see ``clk`` only.
+All logic except the AXI4-Lite slave runs on ``clk`` (1.111 ns). ``axi_clk`` (2.222 ns) enters on its own port, divided from ``clk`` outside the block with rising edges aligned. Paths between the two are timed as synchronous, with no false path, clock group or synchronizer. A path between the clocks gets one ``clk`` period whichever way it runs. The partitions see ``clk`` only.
 
 The arrival of ``axi_clk`` may differ from that of ``clk`` by at most 10 ps ("HQM interface", section "Clock requirements at integration"). Our constraints add it to the uncertainty of paths between the two clocks, giving 43 ps for setup and 18 ps for hold there.
 
 Crossing between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only the four-phase level handshake crosses between the domains. The AXI side raises a request level and holds it, with address, data and direction, until the core side raises its acknowledge with the response. The request then falls, and the acknowledge falls after it. A one-cycle pulse is never used, because a ``clk`` pulse can fall between two ``axi_clk`` edges and an ``axi_clk`` level is seen on two ``clk`` edges. After either reset no access starts until request and acknowledge are both low.
+Only the four-phase level handshake crosses between the domains. The AXI side raises a request level and holds it, with address, data and direction, until the core side raises its acknowledge with the response. The request then falls, and the acknowledge falls after it. No one-cycle pulse crosses, because a ``clk`` pulse can fall between two ``axi_clk`` edges and an ``axi_clk`` level is seen on two ``clk`` edges. After either reset no access starts until request and acknowledge are both low.
 
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is registered at its port. Let S be the first edge at which that register holds 1. The stretcher holds the core reset for ``RESET_STRETCH`` (16) cycles after S. Its output then passes two registers (``RESET_STAGES``) to each partition's ``rst_n`` port, and the partition registers it once more inside. The top's own units (the skid buffers, the allocator, the taps and register-bus stages of each slice, and the register-bus root) take three registers instead, so every core unit sees its reset released after edge S+19 and does its first work at S+20. A credit pulse can therefore never arrive at a counter that is still in reset, and none is lost. Each partition, slice and stream has its own chain of reset registers, to be placed along the strip, and synthesis must keep these equal chains apart.
+``rst_n`` is registered at its port. Let S be the first edge at which that register holds 1. The stretcher holds the core reset for ``RESET_STRETCH`` (16) cycles after S. Its output then passes two registers (``RESET_STAGES``) to each partition's ``rst_n`` port, and the partition registers it once more inside. The top's own units (the skid buffers, the allocator, the taps and register-bus stages of each slice, and the register-bus root) take three registers instead, so all core units see their reset released after edge S+19 and does its first work at S+20. A credit pulse therefore cannot arrive at a counter that is still in reset, and none is lost. Each partition, slice and stream has a separate chain of reset registers, to be placed along the strip, and synthesis must keep these equal chains apart.
 
-A low ``rst_n`` sampled at edge S0 puts every core unit in reset from S0+5, and a one-cycle pulse does the same. The level that tells the AXI slave that the core is in reset rises after S0+1, ahead of the units, and falls after S+19. It is taken from the whole reset chain, so a one-cycle pulse cannot drop it early.
+A low ``rst_n`` sampled at edge S0 puts all core units in reset from S0+5, and a one-cycle pulse does the same. The level that tells the AXI slave that the core is in reset rises after S0+1, ahead of the units, and falls after S+19. It is taken from the whole reset chain, so a one-cycle pulse cannot drop it early.
 
 A core reset alone empties every queue and returns tables, configuration and counters of the top and of each port to their reset values. Headers in flight are lost. The ingress and egress pipes take the same core reset, so each stream restarts at a header boundary on both sides. A register access waiting on the core side completes with SLVERR, and the AXI ready outputs stay low until the core leaves reset. AXI accesses held by the slave but not yet started wait and run normally afterwards.
 
@@ -370,25 +370,28 @@ No port accepts a transfer while the logic behind it is in reset. The first head
 Scan
 ----
 
-Scan shift runs both clock ports at 100 MHz (10 ns). ASAP7 scan flops have no asynchronous reset, which is one reason every reset is synchronous. The flow swaps each flop for its scan twin after the floorplan and stitches the chains by location after global placement. A chain holds at most 400 flops and never mixes ``clk`` and ``axi_clk`` flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts.
+Scan shift runs both clock ports at 100 MHz (10 ns). ASAP7 scan flops have no asynchronous reset, which is one reason both resets are synchronous. The flow swaps each flop for its scan twin after the floorplan and stitches the chains by location after global placement. A chain holds at most 400 flops and never mixes ``clk`` and ``axi_clk`` flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts.
 
 .. list-table:: Chain counts
    :header-rows: 1
 
    * - Level
-     - Flops (planned)
+     - Flops (first synthesis)
      - Minimum at 400 a chain
      - Chains
+     - Length
    * - ``hqm_port``
-     - about 6,000
-     - 15
+     - 7,068
+     - 18
      - 20 (``PORT_SCAN_CHAINS``)
+     - 353 to 354
    * - ``hqm`` own
-     - about 5,600 to 7,800
-     - 20
+     - 8,980
+     - 24 (23 ``clk``, 1 ``axi_clk``)
      - 24 (``TOP_SCAN_CHAINS``)
+     - 367 to 384 (``clk``), 165 (``axi_clk``)
 
-The spare chains absorb a flop count up to a third above plan and keep room for the three B0 flops. The top has 24 + 8 x 20 = 184 chains in all. "HQM interface" gives the bit order of ``scan_in`` and ``scan_out``.
+We first estimated about 6,000 flops in a partition and 5,600 to 7,800 at the top, and the chain counts were set with room for that. At the first synthesis the partition still has 46 flops of room per chain, enough for the three B0 flops. At the top the 165 ``axi_clk`` flops take one chain of their own, and the 8,815 ``clk`` flops need 23 chains. The top is therefore at its minimum chain count, with room for about 380 more ``clk`` flops. The top has 24 + 8 x 20 = 184 chains in all. "HQM interface" gives the bit order of ``scan_in`` and ``scan_out``.
 
 Floorplan
 ---------
@@ -405,7 +408,7 @@ The die is a 6:1 rectangle with ingress on the north edge, each egress stream on
 Partition size
 ~~~~~~~~~~~~~~
 
-The partition area ``A`` is cells and macros over 52% utilization:
+The partition area ``A`` is cells and macros over 52% utilization. Our first estimate was:
 
 .. list-table::
    :header-rows: 1
@@ -431,17 +434,19 @@ The partition area ``A`` is cells and macros over 52% utilization:
 
 ``A`` = 9,470 / 0.52 = 18,200 um2. The flop count includes the input FIFO of five headers, the egress FIFO of six words, the counters, the bitmap and the tables.
 
-With partition width ``w``, height ``h``, a 50 um strip, the 30 um AXI region, seven channels of 10 um, and core margins of 5 um at each end and 2 um north and south, the 6:1 outline gives::
+With partition width ``w``, height ``h``, a 50 um strip, the 30 um AXI region, seven channels of 10 um, and die margins of 5 um at each end and 2 um north and south, the 6:1 outline gives::
 
     8w + 30 + 70 + 10 = 6 (h + 50 + 4)
-    w h = 18,200
+    w h = A
 
-so ``h`` = 139 um and ``w`` = 131 um, and the die is 8 x 131 + 110 = 1,158 um by 193 um (6.0:1). These figures are redone from the first synthesis, and the die is fixed at RTL freeze.
+For the estimate this gives ``h`` = 139 um and ``w`` = 131 um, and a die of 8 x 131 + 110 = 1,158 um by 193 um.
+
+The first synthesis of the partition gave 18,111 cells with 7,068 flops. Counting each flop at the size of its scan twin, the cells take 3,706 um2, and cells and macros together 9,675 um2. Over 52%, with the tap cells (0.5%) added, the core is 18,741 um2. The floorplan makes it 132.5 x 141.5 um, and with a 1.08 um margin for pin access the partition is 134.6 x 143.6 um. The same equation then gives a die of about 1,187 x 198 um, and the top's first floorplan, snapped to its grids, is 1,188.0 x 197.9 um with a 49.95 um strip. The die is fixed at RTL freeze.
 
 Strip
 ~~~~~
 
-Over the partitions the top has only M7, which runs north to south, so the lanes and the register bus run east and west in the strip on M4 and M6. M2 is left to the cells. At pitches of 48 nm (M4) and 64 nm (M6) the strip offers 20.8 + 15.6 = 36.4 tracks per um, 1,820 tracks in 50 um, of which about 1,370 remain after the power grid. A cut beside the centre carries four lanes of 278 bits (1,112 nets), the register bus both ways (about 90), and the requests, tap selects and credits (about 50), so about 1,250 nets. The margin is about 10%, so the strip is checked at the top's first global route before anything else.
+Over the partitions the top has only M7, which runs north to south, so the lanes and the register bus run east and west in the strip on M4 and M6. M2 is left to the cells. At pitches of 48 nm (M4) and 64 nm (M6) the strip offers 20.8 + 15.6 = 36.4 tracks per um, 1,820 tracks in 50 um, of which about 1,370 remain after the power grid. A cut beside the centre carries four lanes of 278 bits (1,112 nets), the register bus both ways (about 90), and the requests, tap selects and credits (about 50), about 1,250 nets in all, which would fill 34 um at full track use. The margin over the usable tracks is only about 10%. The strip is therefore checked at the top's first global route before anything else, and the floorplan refuses a strip under 45 um.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -452,11 +457,11 @@ Data runs from north to south. The partition has three bands:
 - Macro band, 84 um high, west to east: [bank 0 low, mirrored] [bank 0 channel] [bank 0 high] [control column with the descriptor] [bank 1 low, mirrored] [bank 1 channel] [bank 1 high].
 - South band: bank read mux, egress FIFO and the ``eg_*`` pins, which drop straight to the die edge.
 
-Each bank's two macros face one channel with their pin edges. The macros have all pins on the west edge on M4. In R0 they run from read data at the south end, through write data, to address and enables at the north end, so the mirrored macro's pins face east into the channel. The descriptor macro is placed at the north end of the control column, so its address pins (35.4 to 40.9 um up its 42 um edge) line up with the header macros' address pins (78.4 to 83.6 um up their 84 um edge).
+Each bank's two macros face one channel with their pin edges. The macros have all pins on the west edge on M4. In R0 they run from read data at the south end, through write data, to address and enables at the north end. Mirrored, a macro's pins face east into the channel. The descriptor macro is placed at the north end of the control column, where its address pins (35.4 to 40.9 um up its 42 um edge) line up with the header macros' address pins (78.4 to 83.6 um up their 84 um edge).
 
-Channel width. A bank's two macros have 2 x 267 = 534 signal pins, about 530 nets. M3 and M5 give 27.8 + 20.8 = 48.6 vertical tracks per um, so 530 nets need 10.9 um even if every net ran the full height. With the power straps and via spacing we take 15 um. A horizontal cut of the channel carries at most about 280 of these nets (256 write data bits and the address and enables above read data), against about 690 tracks, so the channel's risk is pin access rather than track count. It is judged at global route first.
+Channel width. Each channel takes the pins of two macros, 2 x 267 signal pins. The widest cuts are at its mouths. At the north mouth each macro's 139 input nets leave (128 write data, 8 address, write enable, chip enable and clock), 278 in all, and at the south mouth 2 x 128 read nets leave. M3 and M5 give 27.8 + 20.8 = 48.6 vertical tracks per um. We count on 40% of them after the supply straps, the vias that reach the M4 pins and the router's derating, so the channel is 278 / (48.6 x 0.40) = 14.3 um, rounded up to 15 um. The risk of the channel is pin access rather than track count, and it is judged at the partition's first global route.
 
-The macro band takes 2 x (16.72 + 15 + 16.72) = 96.9 um of the 131 um width, which leaves 34.1 um for the control column. The band takes 84 um of the 139 um height, which leaves 55 um for the north and south bands.
+With the first synthesis outline, the macro band takes 2 x (16.72 + 15 + 16.72) = 96.9 um of the 132.5 um core width, which leaves 35.6 um for the control column. The band takes 84 um of the 141.5 um core height. The remaining 57.5 um is split 55% to the north band, which holds most of the flops, and 45% to the south band.
 
 Macro placement, pins, the blockages over the channels and the grid are scripts that find objects by query.
 
@@ -466,11 +471,11 @@ Budgets
 Timing
 ~~~~~~
 
-Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 33 ps setup and 8 ps hold uncertainty, and hold also at FF. The SRAM macros have only a typical Liberty view, so their timing carries a 10% derate, and every figure that rests on them is an estimate.
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 33 ps setup and 8 ps hold uncertainty, and hold also at FF. The SRAM macros have only a typical Liberty view. Their timing carries a 10% derate, and figures that rest on them are estimates.
 
 The block's port budgets (ingress, egress and AXI4-Lite) are listed in "HQM integration notes", section "Port budgets". They are counted from the mean clock arrival.
 
-Both sides of the partition boundary are registered. The partition's own constraints give the outside of its ports these budgets:
+Both sides of the partition boundary are registered. The partition's constraints give the outside of its ports these budgets:
 
 .. list-table:: Partition boundary budgets
    :header-rows: 1
@@ -490,7 +495,7 @@ Both sides of the partition boundary are registered. The partition's own constra
 Power
 ~~~~~
 
-The static IR limit of 3% per rail is split into 1.5% inside each partition and 1.5% at the top, because the two drops add. Each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_256x32`` 1 mW, so one partition's macros draw 4 x 3 + 1 = 13 mW.
+The static IR limit of 3% per rail is split into 1.5% inside each partition and 1.5% at the top, because the two drops add. Each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_256x32`` 1 mW, and one partition's macros draw 4 x 3 + 1 = 13 mW.
 
 The top-level IR check loads each partition with its own power at its M6 supply pins: the 13 mW of its macros plus its measured logic and clock power. How the partition's load is given to the top-level analysis is settled at the first top-level power run.
 
@@ -499,14 +504,44 @@ Layers and cells
 
 - Partitions route up to M6 and have their supply pins on M6. The top routes up to M7, and its M7 straps cross the partitions' supply pins.
 - SLVT cells make up at most 32% of the cells at each level.
-- The cell limits allow twice the estimate at each level, 40,000 per partition and 32,000 at the top, because synthesis settings alone move the count by half. The crossbar alone holds about 5,600 flops (skid buffers, launch and tap registers), so the top may land nearer 20,000 cells than 16,000.
+- The cell limits allow twice the estimate at each level, 40,000 per partition and 32,000 at the top, because synthesis settings alone move the count by half.
+
+.. list-table:: First synthesis at SS (estimates: ideal clocks, wires by fanout, macros on their typical view)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Inverters
+     - Clock gates
+     - Area (um2)
+     - SLVT
+     - Worst setup slack (ps)
+   * - ``hqm_port``
+     - 18,111
+     - 7,068
+     - 2,647
+     - 20
+     - 9,039 with the macros
+     - 1.3%
+     - -36
+   * - ``hqm`` own
+     - 24,161
+     - 8,980
+     - 6,819
+     - 16
+     - 4,080
+     - 0.2%
+     - -31
+
+The top's flops are the ingress buffers (about 1,350 per stream), the tap registers (278 per slice) and the register-bus stages (about 700). That is more than the first estimate of 5,600 for the crossbar, and the top is 24,161 cells against the estimate of 16,000, within the limit of 32,000.
 
 Our own scripts measure utilization, SLVT share, chain lengths, routing layers and the placement targets.
 
 Verification
 ------------
 
-A Python reference model of the block and a self-checking top-level testbench are written from this document and "HQM interface" by an engineer who does not write the RTL. The partition is tested where it stands, in the top. Every simulation, on RTL and on netlists, uses the project's own models of the two SRAMs, because the kit's models OR each write into the stored word and start as X. The project's models do a plain write, return the old data on a read of the written address, return X when ``ce_in`` is low, and turn the whole array to X on an X address.
+A Python reference model of the block and a self-checking top-level testbench are written from this document and "HQM interface" by an engineer who does not write the RTL. The partition is tested where it stands, in the top. All simulations, on RTL and on netlists, use the project's models of the two SRAMs, because the kit's models OR each write into the stored word and start as X. The project's models do a plain write, return the old data on a read of the written address, return X when ``ce_in`` is low, and turn the whole array to X on an X address.
 
 The sustained workload prints ``FIGURE ingress_cycles_per_header`` and ``FIGURE egress_cycles_per_header`` (each at most 2.0, worst port, in steady state) and ``FIGURE idle_latency_cycles`` (at most 14), and gives the activity for power. Four streams carry at most two headers a cycle, so the ingress figure is measured on four ports at a time, each fed by its own stream. The egress figure is measured on all eight ports draining a backlog.
 
@@ -545,10 +580,10 @@ The slot model (``model/hqm_slot.m``) takes one rule per clock edge and holds th
 
 Both models check:
 
-- ownership: a cell is free exactly when the checker holds it free, granted only when free, enqueued only when granted, dequeued only from its own class, and freed only while leaving;
+- ownership: a cell is free exactly when the checker holds it free, granted only when free, enqueued only when granted, dequeued only from its class, and freed only while leaving;
 - data and order: the words and metadata of each header come out with the tag admitted, in admission order per class;
-- list structure: every class list runs from its head through the descriptors to its tail and holds its own cells and tags in order (in the slot model in every state, pending writes included);
-- deadlock: from every state, a state with every queue empty, every cell free and nothing in flight is reachable.
+- list structure: every class list runs from its head through the descriptors to its tail and holds the cells and tags of its class in order (in the slot model in every state, pending writes included);
+- deadlock: from any state, a state with all queues empty, all cells free and nothing in flight can be reached.
 
 The slot model also checks that no header is dropped while its class is below its headroom, that an admitted header waits only for a bank conflict, that the enqueue and dequeue of one slot never use one bank, and that the admission count equals the queued headers plus the one being read plus the one waiting. Covers show that each bypass and the conflict, drop and review cases are reached.
 
@@ -591,7 +626,7 @@ The models' writer had to decide these points:
 ECO for B0
 ----------
 
-A0 ships as described above. For B0 the ingress-pipe team asked that an enqueue which has lost two bank conflicts in a row wins the next one. The change adds a two-bit loss counter and a flag to ``hqm_bank_ctrl``, with new terms on the bank select, the macro enables and a dequeue stall in the dequeue loop, about 40 gates and 3 flops. In B0 the dequeue waits one slot when the enqueue wins, so an enqueue waits at most two slots.
+A0 ships as described above. For B0 the ingress-pipe team asked that an enqueue which has lost two bank conflicts in a row wins the next one. The change adds a two-bit loss counter and a flag to ``hqm_bank_ctrl``, about 40 gates and 3 flops. The counter counts the slots in a row in which a waiting enqueue lost a conflict and clears when the enqueue goes, and the flag marks the enqueue that wins the next conflict. Its terms enter the dequeue and enqueue go signals and the enqueue's bank select, which also drive the macro enables, and nothing outside ``hqm_bank_ctrl`` changes. When the enqueue wins, it takes the dequeue's bank and the dequeue waits one slot. In B0 an enqueue therefore waits at most two slots for a bank conflict, and the testbench of B0 must check that bound.
 
 - Macros, pins, outline, clock tree and power grid stay frozen, and at most 150 existing cells per partition move.
 - The new flops join existing clock leaves and scan chains.
