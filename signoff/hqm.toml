@@ -1,0 +1,75 @@
+include = "signoff/hqm.limits.toml"
+design = "designs/hqm.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/hqm/synth.v"
+def = "build/hqm/final.def"
+gds = "build/hqm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hqm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hqm.shift.sdc"]
+
+# The specification's stream and AXI budgets hold in shift mode too.
+[[timing.port]]
+name = "ing*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "egr*"
+modes = ["shift"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.111]
+output_ns = [0.0, 1.111]
+
+# Each reset comes from the chip's reset logic beside the interface of its clock.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 1.111]
+
+# Scan ports take 40% of the functional period; shift mode gives them more.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "hqm_port"
+lef = "build/hqm_port/views/hqm_port.lef"
+gds = "build/hqm_port/final.gds"
+lib = { slow = "build/hqm_port/views/hqm_port_slow.lib", typical = "build/hqm_port/views/hqm_port_typical.lib", fast = "build/hqm_port/views/hqm_port_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"

@@ -1,0 +1,63 @@
+include = "signoff/hqm_port.limits.toml"
+design = "designs/hqm_port.json"
+
+[files]
+synth = "build/hqm_port/synth.v"
+def = "build/hqm_port/final.def"
+gds = "build/hqm_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hqm_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hqm_port.shift.sdc"]
+
+# Boundary budgets of the partition: both sides are registered, and the
+# crossbar tap and the register-bus stage sit next to it in the strip.
+[[timing.port]]
+name = "xin_*"
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "rb_*"
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+# The top's egress budget plus the short wire from the partition edge to the die edge.
+[[timing.port]]
+name = "eg_*"
+input_ns = [0.0, 0.484]
+output_ns = [0.0, 0.484]
+
+# The core reset comes from the top's reset pipeline in the strip, like the register bus.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.667]
+
+# Scan ports take 40% of the functional period; shift mode gives them more.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
