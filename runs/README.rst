@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run that decided something. Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold at the fast corner where the stage has a clock tree. Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth-1``
+     - both
+     - synthesis
+     - +5.2, +8.9 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 3,204 + 5,848 macros; 4,068
+   * - ``port-place-1``
+     - ``hqm_port``
+     - detailed placement
+     - +49.4
+     - 0
+     - -9.7 (unrepaired)
+     - 0
+     - 
+     - core 132.5 x 141.5 um, 52.56%
+   * - ``port-route-1``
+     - ``hqm_port``
+     - GDS and views
+     - +68.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 54.0%
+   * - ``top-place-1``
+     - ``hqm``
+     - detailed placement
+     - +97.8
+     - 0
+     - -10.5 (unrepaired)
+     - 317 tracks
+     - 
+     - die 1,188.0 x 197.9 um
