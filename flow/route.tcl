@@ -38,6 +38,15 @@ close $output
 if {$route_failed} {
     error $route_error
 }
+
+# The router accepts demand over the adjusted capacity where real tracks
+# are left, so the overflow in its table is judged here.
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow]} {
+    error "no congestion table in the global route's messages"
+}
+if {$overflow > 0} {
+    error "global route overflows the adjusted capacity by $overflow tracks; see $results/congestion.rpt"
+}
 write_global_route_segments $results/global_route.segments
 write_def $results/global_route.def
 report_wire_length -global_route -summary
