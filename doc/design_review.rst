@@ -51,12 +51,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With every skid buffer at the centre, the cut beside the centre carried 1,500 to 1,900 wires against about 1,370 usable M4 and M6 tracks in a 50 um strip.
      - major
      - Each skid buffer and lane launch sit under their own pin group, only valid and port go to the allocator, and each lane crosses any cut once.
-     - Top global route with no overflow in the strip, congestion map in the run record. Planned, not yet run.
+     - Top global route with no overflow in the strip, congestion map in the run record. The first global route of the placed top (run top-place-1) leaves 317 tracks of overflow, at most 4 on any gcell edge, with the busiest strip cut at 68% of M4. Not yet closed.
    * - R9
      - With a mid-lane stage the top's pipeline holds about 7,800 flops, nearly half of the 16,000-cell estimate, while one stage reaches the far tap in about 600 ps.
      - major
      - No lane stage unless placed timing needs one. The top may reach 20,000 cells and the 32,000 limit stands.
-     - First synthesis count of the top (24,161 cells, 8,980 flops) and placed timing of the lanes, in a run record. At first placement the longest lanes have 17 ps of slack without a stage. Routed timing is not yet run.
+     - First synthesis count of the top (24,161 cells, 8,980 flops) and placed timing of the lanes, in a run record. At first placement (run top-place-1) the longest lanes have about 130 ps of slack without a stage. Routed timing is not yet run.
    * - R10
      - The ``rb_*`` pins of ``u_port7`` are about 1,000 um from the root, so the 60% outside budget of the partition's ``rb_*`` ports cannot be met.
      - major
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A lane stage added on one lane only: a header from stream 0 and one from stream 3 granted to ``u_port7`` two cycles apart meet at its tap register in one cycle, and one is lost.
      - major
      - Lane stages, if ever added, are equal for all four streams to any partition, the tap select is delayed to match, and the credit loop is counted again.
-     - The lane stage count is one parameter for all lanes and tap selects. No stage exists, so no bench run covers it. A trial of the RTL with one stage gave a credit loop of 8 or 9 cycles and an idle latency of 13 or 14. Adding a stage reruns bench runs workload and conflict, which aims all four streams at one port.
+     - The lane stage count is one parameter for all lanes and tap selects. No stage exists, so no bench run covers an unequal one. The allocator asserts in every bench run that each tap selects at most one lane in a cycle. A trial of the RTL with one stage gave a credit loop of 8 or 9 cycles and an idle latency of 13 or 14. Adding a stage reruns bench runs workload and conflict, which aims all four streams at one port.
    * - R14
      - After a reset the acknowledge of an earlier access is still high. A new request takes it at once as its own response.
      - major
