@@ -53,6 +53,7 @@ $(TOP)/synth.v: build/stamps/synth-top.sum
 # The layout stages join the default target as their rules appear.
 -include flow/port.mk
 -include flow/top.mk
+-include scripts/checks.mk
 all: $(if $(wildcard flow/port.mk),finish) $(if $(wildcard flow/top.mk),place-top)
 
 # EQUIVALENCE
