@@ -208,7 +208,23 @@ module hqm_axi_slave (
   end
 
   // CHECKS
-  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !request || state == WAIT_ACK);
-  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !(start_write || start_read) || (!acknowledge && !core_busy));
+  // A random start state can break these checks before the reset arrives, and can even pulse the
+  // reset input, so they wait until the input has been low for 4 cycles, which only a real AXI reset gives.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (axi_rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd4) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || !reset_seen) !request || state == WAIT_ACK);
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || !reset_seen) !(start_write || start_read) || (!acknowledge && !core_busy));
 
 endmodule

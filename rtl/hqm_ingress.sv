@@ -128,8 +128,24 @@ module hqm_ingress
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || ing_last == write_pointer[0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant && second_word));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant || request);
+  // A random start state can break these checks before the reset arrives, and can even pulse the
+  // reset input, so they wait until the input has been low for 8 cycles, which only a real core reset gives.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !take || ing_last == write_pointer[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(grant && second_word));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !grant || request);
 
 endmodule

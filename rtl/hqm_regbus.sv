@@ -199,7 +199,23 @@ module hqm_regbus
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !chain_valid[NUM_PORTS]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !response_ready || state == WAIT_RESPONSE);
+  // A random start state can break these checks before the reset arrives, and can even pulse the
+  // reset input, so they wait until the input has been low for 8 cycles, which only a real core reset gives.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !chain_valid[NUM_PORTS]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !response_ready || state == WAIT_RESPONSE);
 
 endmodule

@@ -87,6 +87,22 @@ module hqm_xbar_alloc
   end
 
   // CHECKS
+  // A random start state can break these checks before the reset arrives, and can even pulse the
+  // reset input, so they wait until the input has been low for 8 cycles, which only a real core reset gives.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_check
     logic [CREDIT_WIDTH-1:0] held;
     logic [NUM_STREAMS-1:0]  lanes;
@@ -94,8 +110,8 @@ module hqm_xbar_alloc
     assign held = credits[port];
     assign lanes = tap_select[port];
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held <= CREDIT_WIDTH'(PORT_IN_HEADERS));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lanes & (lanes - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) held <= CREDIT_WIDTH'(PORT_IN_HEADERS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (lanes & (lanes - 1'b1)) == '0);
   end
 
 endmodule
