@@ -51,3 +51,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 317 tracks
      - 
      - die 1,188.0 x 197.9 um
+   * - ``port-signoff-1``
+     - ``hqm_port``
+     - whole sign-off
+     - +121.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 55.1%
