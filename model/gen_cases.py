@@ -378,6 +378,55 @@ def admission_case(num_classes):
     script.write(hm.port_address(port, hm.CLASS_CFG + 4 * top), 0x00000000, 0x3)
     script.write(hm.port_address(port, hm.CLASS_CFG), 256 << 16 | (2 * share), 0x1)
     script.read_port(port)
+
+    # headroom changed on classes that hold headers, on every port
+    script.note(7)
+    script.reset()
+    lowered = [1 + (port + 1) % top for port in range(hm.NUM_PORTS)]
+    other = [1 + (port + 3) % top for port in range(hm.NUM_PORTS)]
+    for port in range(hm.NUM_PORTS):
+        script.write(hm.port_address(port, hm.CLASS_CFG + 4 * lowered[port]), 256 << 16 | 12)
+        script.write(hm.port_address(port, hm.CLASS_CFG), 256 << 16 | 244)
+    script.stop(ALL_PORTS)
+    script.plug(ALL_PORTS, 0)
+    for _ in range(12):
+        for port in range(hm.NUM_PORTS):
+            script.send(port % 4, port, lowered[port], random_length(rng))
+    for port in range(hm.NUM_PORTS):
+        script.send(port % 4, port, other[port], random_length(rng))
+    script.quiet()
+
+    # the excess of 12 moves into the shared use and fills the pool of 12
+    for port in range(hm.NUM_PORTS):
+        script.write(hm.port_address(port, hm.CLASS_CFG + 4 * lowered[port]), 256 << 16)
+    for port in range(hm.NUM_PORTS):
+        script.send(port % 4, port, lowered[port], random_length(rng))
+        script.send(port % 4, port, other[port], random_length(rng))
+    script.quiet()
+    for port in range(hm.NUM_PORTS):
+        script.read(hm.port_address(port, hm.DROP_COUNT + 4 * lowered[port]))
+
+    # a class without excess gives 12 cells of headroom back to the pool
+    for port in range(hm.NUM_PORTS):
+        script.write(hm.port_address(port, hm.CLASS_CFG), 256 << 16 | 232)
+    for _ in range(14):
+        for port in range(hm.NUM_PORTS):
+            script.send(port % 4, port, other[port], random_length(rng))
+    script.quiet()
+
+    # headroom raised to a class's whole count takes its excess back out
+    for port in range(hm.NUM_PORTS):
+        script.write(hm.port_address(port, hm.CLASS_CFG + 4 * other[port]), 256 << 16 | 12)
+    for port in range(hm.NUM_PORTS):
+        script.send(port % 4, port, other[port], random_length(rng))
+        script.send(port % 4, port, lowered[port], random_length(rng))
+    script.quiet()
+    for port in range(hm.NUM_PORTS):
+        for qclass in (lowered[port], other[port]):
+            script.read(hm.port_address(port, hm.OCCUPANCY + 4 * qclass))
+            script.read(hm.port_address(port, hm.DROP_COUNT + 4 * qclass))
+    script.go(ALL_PORTS)
+    script.check(ALL_PORTS)
     script.end()
     return script
 

@@ -174,3 +174,19 @@ def test_cases_build_for_any_class_count(num_classes):
         script = builder(num_classes)
         assert script.ops[0] >> 120 == gen_cases.OP_CLASSES
         assert script.ops[-1] >> 120 == gen_cases.OP_END
+
+
+def test_headroom_changed_under_stored_headers_moves_the_excess():
+    port = hm.Port(8)
+    port.write_class_cfg(2, 256 << 16 | 12, 0xF)
+    port.write_class_cfg(0, 256 << 16 | 244, 0xF)
+    assert all(fill(port, 2, 12))
+    assert not port.enqueue(header(100, 4))
+    assert port.write_class_cfg(2, 256 << 16, 0xF) == hm.OKAY
+    assert (port.shared_use(), port.shared_pool()) == (12, 12)
+    assert not port.enqueue(header(101, 2))
+    assert port.write_class_cfg(0, 256 << 16 | 232, 0xF) == hm.OKAY
+    assert fill(port, 4, 14, start=200).count(True) == 12
+    assert port.write_class_cfg(4, 256 << 16 | 12, 0xF) == hm.OKAY
+    assert (port.shared_use(), port.shared_pool()) == (12, 12)
+    assert not port.enqueue(header(300, 4))

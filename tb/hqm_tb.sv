@@ -9,6 +9,7 @@ module hqm_tb;
   localparam int PRIORITY_SETTLE = 16;  // cycles from word 1 taken until a header is surely stored
   localparam int PRIORITY_AHEAD = 4;    // headers the egress FIFO and output register can hold
   localparam int RESET_SETTLE = 6;      // edges from rst_n sampled low until every port is idle
+  localparam int AXI_RESET_SETTLE = 4;  // edges from rst_n sampled low until the AXI readies are low
   localparam int RESET_RECOVER = 40;    // edges from rst_n sampled high until ing_ready is back
   localparam int AXI_TIMEOUT = 3000;    // axi_clk cycles for one access
   localparam int MAX_ERRORS = 20;
@@ -294,6 +295,8 @@ module hqm_tb;
   int last_taken [NUM_STREAMS] = '{default: 0};
   bit measure_ingress = 1'b0;
   int taken_cycles [NUM_STREAMS][$];
+  bit record_takes = 1'b0;
+  int take_order [$];                               // streams in the order their headers were taken
 
   function automatic header_t make_header(input int stream, input int port, input int cls,
                                            input int length, input int unsigned tag);
@@ -345,6 +348,9 @@ module hqm_tb;
           note_taken(ing_current[stream]);
           if (measure_ingress) begin
             taken_cycles[stream].push_back(cycle);
+          end
+          if (record_takes) begin
+            take_order.push_back(stream);
           end
           ing_phase[stream] = 0;
         end
@@ -515,10 +521,10 @@ module hqm_tb;
   bit ready_seen [NUM_STREAMS];
   int core_resets = 0;
 
-  function automatic bit core_window(input int edge_number);
+  function automatic bit core_window(input int edge_number, input int settle = RESET_SETTLE);
     int last;
     last = core_low ? edge_number : core_high_edge + 15;
-    return checks_on && core_resets > 0 && edge_number >= core_low_edge + RESET_SETTLE && edge_number <= last;
+    return checks_on && core_resets > 0 && edge_number >= core_low_edge + settle && edge_number <= last;
   endfunction
 
   // The ingress pipes reset with the core, and start again only once the
@@ -690,6 +696,9 @@ module hqm_tb;
 
   // The slave registers axi_rst_n, so its ready outputs must be low from the
   // second edge after axi_rst_n is sampled low until one edge after it is high.
+  // The core's reset level reaches the slave one clk edge after rst_n is
+  // sampled low, and the slave registers its readies from it at its next
+  // edge, so they are low at every axi_clk edge from AXI_RESET_SETTLE on.
   function automatic bit axi_window(input int edge_number);
     bit in_axi_reset;
     if (axi_low) begin
@@ -697,7 +706,7 @@ module hqm_tb;
     end else begin
       in_axi_reset = edge_number >= axi_low_edge + 2 && edge_number <= axi_high_edge + 1;
     end
-    return checks_on && (in_axi_reset || core_window(cycle));
+    return checks_on && (in_axi_reset || core_window(cycle, AXI_RESET_SETTLE));
   endfunction
 
   // Responses are judged against the state before this edge's handshakes.
@@ -971,19 +980,21 @@ module hqm_tb;
     return total;
   endfunction
 
-  // Keeps each stream's queue topped up for a number of cycles. Streams in
-  // paired mode feed ports s and s + 4 alone; target mode aims them all at one port.
+  // Keeps the queue of each stream in stream_mask topped up for a number of
+  // cycles. Streams in paired mode feed ports s and s + 4 alone; target mode
+  // aims them all at one port.
   typedef enum int {TRAFFIC_ANY, TRAFFIC_PAIRED, TRAFFIC_OWN, TRAFFIC_TARGET} traffic_t;
 
   task automatic traffic(input int cycles, input traffic_t kind, input int target = 0,
-                         input logic [7:0] class_mask = 8'hFF, input int load = 100);
+                         input logic [7:0] class_mask = 8'hFF, input int load = 100,
+                         input logic [NUM_STREAMS-1:0] stream_mask = '1);
     int stop_cycle;
     int port;
     int cls;
     stop_cycle = cycle + cycles;
     while (cycle < stop_cycle) begin
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-        if (send_queue[stream].size() < 2 && chance(load)) begin
+        if (stream_mask[stream] && send_queue[stream].size() < 2 && chance(load)) begin
           case (kind)
             TRAFFIC_PAIRED: port = stream + 4 * rand_below(2);
             TRAFFIC_OWN: port = target + stream;
@@ -1388,7 +1399,51 @@ module hqm_tb;
     $display("port %0d held %0d to %0d cells", port, lowest, highest);
   endtask
 
+  // Streams that always hold a header for one port are granted in turn.
+  // Once their skid buffers have filled, a stream's next header is taken
+  // when its last one is granted, so every run of takes as long as the
+  // group holds each of its streams once.
+  function automatic logic [NUM_STREAMS-1:0] stream_group(input int first, input int members);
+    logic [NUM_STREAMS-1:0] group;
+    group = '0;
+    for (int index = 0; index < members; index++) begin
+      group[(first + index) % NUM_STREAMS] = 1'b1;
+    end
+    return group;
+  endfunction
+
+  task automatic round_robin(input int port, input logic [NUM_STREAMS-1:0] group);
+    int members;
+    logic [NUM_STREAMS-1:0] seen;
+    members = $countones(group);
+    take_order.delete();
+    record_takes = 1'b1;
+    traffic(160 + 40 * members, TRAFFIC_TARGET, port, 8'hFF, 100, group);
+    record_takes = 1'b0;
+    if (take_order.size() < 40) begin
+      fail($sformatf("port %0d: only %0d headers taken from streams %b", port, take_order.size(), group));
+    end
+    for (int index = 3 * members; index + members <= take_order.size(); index++) begin
+      seen = '0;
+      for (int offset = 0; offset < members; offset++) begin
+        seen[take_order[index + offset]] = 1'b1;
+      end
+      if (seen != group) begin
+        fail($sformatf("port %0d: streams %b not served in turn, takes %0d to %0d came from streams %b",
+                       port, group, index, index + members - 1, seen));
+        break;
+      end
+    end
+    wait_quiet(32);
+  endtask
+
   task automatic test_conflict();
+    set_egress(8'hFF, EGRESS_GO);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int members = 2; members <= NUM_STREAMS; members++) begin
+        round_robin(port, stream_group(port, members));
+      end
+    end
     random_egress(8'h01, 55, 70);
     fork
       begin
@@ -1414,14 +1469,26 @@ module hqm_tb;
   // A full port of one class starts to drain and takes new headers of that
   // class from every stream: none may be dropped, they leave behind the
   // stored ones, and the egress keeps its rate while the enqueue loses
-  // bank conflicts.
+  // bank conflicts. The plugs keep the dequeue idle during the fill, so
+  // the cells fill bank 0 first and the first new header waits. The fill
+  // brings the port's count of headers to a multiple of its input FIFO
+  // entries, so that header sits in entry 0 while the others fill up
+  // behind it.
   task automatic conflict_behind_full_port(input int port);
     logic [31:0] drops_before;
     logic [31:0] drops_after;
     logic [1:0] resp;
     real value;
+    int passed;
+    int fill;
     set_egress(8'(1 << port), EGRESS_STOP);
-    for (int index = 0; index < 300; index++) begin
+    plug_ports(8'(1 << port), 0);
+    passed = 0;
+    for (int qclass = 0; qclass < 8; qclass++) begin
+      passed += sent_count[port][qclass];
+    end
+    fill = 300 + (PORT_IN_HEADERS - (passed + 300) % PORT_IN_HEADERS) % PORT_IN_HEADERS;
+    for (int index = 0; index < fill; index++) begin
       send(index % NUM_STREAMS, port, 0);
     end
     wait_quiet(100);
@@ -1445,8 +1512,9 @@ module hqm_tb;
   task automatic test_murphi();
     run_script({cases, "/murphi.memh"});
     core_reset();
-    conflict_behind_full_port(2);
-    conflict_behind_full_port(7);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      conflict_behind_full_port(port);
+    end
     check_counters();
   endtask
 
@@ -1533,7 +1601,15 @@ module hqm_tb;
             caught_id = axi_start(1'b0, port_address(7, REG_ENQ_COUNT));
             wait_cycles(4 * trial);
           end
+
+          // The slave sees the core's reset level at axi_clk edges only, so
+          // the one-cycle pulses start once on each phase of axi_clk. In
+          // trial 0 the edge after the one that samples rst_n low is an
+          // axi_clk edge, in trial 1 the sampling edge is one.
           @(negedge clk);
+          if (trial < 2 && axi_clk !== 1'(trial == 0)) begin
+            @(negedge clk);
+          end
           rst_n = 1'b0;
           wait_cycles(trial == 2 ? 5 : 1);
           rst_n = 1'b1;
