@@ -346,7 +346,7 @@ The arrival of ``axi_clk`` may differ from that of ``clk`` by at most 10 ps ("HQ
 Crossing between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only the four-phase level handshake crosses between the domains. The AXI side raises a request level and holds it, with address, data and direction, until the core side raises its acknowledge with the response. The request then falls, and the acknowledge falls after it. No one-cycle pulse crosses, because a ``clk`` pulse can fall between two ``axi_clk`` edges and an ``axi_clk`` level is seen on two ``clk`` edges. After either reset no access starts until request and acknowledge are both low.
+Only the four-phase level handshake crosses between the domains. The AXI side raises a request level and holds it, with address, data and direction, until the core side raises its acknowledge with the response. The request then falls, and the acknowledge falls after it. A third level, busy, is high while the core side works on an access. No one-cycle pulse crosses, because a ``clk`` pulse can fall between two ``axi_clk`` edges and an ``axi_clk`` level is seen on two ``clk`` edges. After either reset no access starts until request, acknowledge and busy are all low. The busy level is needed because after an AXI reset alone the request is low at once, while the core side may still be finishing the access that the reset cut off, with its acknowledge not yet raised.
 
 Core reset
 ~~~~~~~~~~
