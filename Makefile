@@ -54,6 +54,8 @@ $(TOP)/synth.v: build/stamps/synth-top.sum
 -include flow/port.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include flow/flat.mk
+-include flow/signoff.mk
 all: $(if $(wildcard flow/port.mk),finish) $(if $(wildcard flow/top.mk),place-top)
 
 # EQUIVALENCE
