@@ -129,8 +129,8 @@ module hqm_tb;
   string cases = "tests/cases";
   int unsigned seed = 1;
   int unsigned errors = 0;
-  bit checks_on = 1'b0;
   bit trace = 1'b0;                     // +trace lists every header taken and out
+  bit core_reset_acted = 1'b0;          // the first core reset has cleared every unit
   int watchdog_cycles = 200000;
   int unsigned prng_state = 32'h1234_5678;
   int unsigned next_tag = 32'h2000_0000;
@@ -287,7 +287,7 @@ module hqm_tb;
 
   // INGRESS DRIVERS
   header_t send_queue [NUM_STREAMS][$];
-  header_t ing_current [NUM_STREAMS];
+  header_t ing_current [NUM_STREAMS] = '{default: '{default: 0}};
   int ing_phase [NUM_STREAMS] = '{default: 0};     // idle, word 0, between words, word 1
   int gap_between = 0;                              // percent of cycles idle before a header
   int gap_inside = 0;                               // percent of cycles idle between the words
@@ -334,8 +334,11 @@ module hqm_tb;
   endfunction
 
   function automatic void sample_ingress();
+    if (!core_reset_acted) begin
+      return;
+    end
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      if (checks_on && $isunknown(ing_ready[stream])) begin
+      if ($isunknown(ing_ready[stream])) begin
         fail($sformatf("ing%0d_ready is unknown", stream));
       end
       if (ing_valid[stream] && ing_ready[stream] === 1'b1) begin
@@ -395,11 +398,11 @@ module hqm_tb;
   int egress_percent [NUM_PORTS] = '{default: 100};
   int release_left [NUM_PORTS] = '{default: 0};
   bit exit_open [NUM_PORTS] = '{default: 1'b0};
-  header_t exit_header [NUM_PORTS];
+  header_t exit_header [NUM_PORTS] = '{default: '{default: 0}};
   bit exit_lost [NUM_PORTS] = '{default: 1'b0};
   int valid_since [NUM_PORTS] = '{default: -1};
   bit held [NUM_PORTS] = '{default: 1'b0};
-  logic [DATA_WIDTH+22-1:0] held_word [NUM_PORTS];
+  logic [DATA_WIDTH+22-1:0] held_word [NUM_PORTS] = '{default: '0};
 
   function automatic void check_word(input int port, input header_t header, input int word);
     if (egr_data[port] !== header_word(header.tag, word)) begin
@@ -470,8 +473,11 @@ module hqm_tb;
   // A word that was offered and not taken must stay, with its sideband.
   function automatic void sample_egress();
     logic [DATA_WIDTH+22-1:0] word;
+    if (!core_reset_acted) begin
+      return;
+    end
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (checks_on && $isunknown(egr_valid[port])) begin
+      if ($isunknown(egr_valid[port])) begin
         fail($sformatf("egr%0d_valid is unknown", port));
       end
       word = {egr_data[port], egr_last[port], egr_class[port], egr_length[port], egr_source[port]};
@@ -518,13 +524,12 @@ module hqm_tb;
   int core_low_edge = -1000;
   int core_high_edge = -1000;
   bit core_low = 1'b0;
-  bit ready_seen [NUM_STREAMS];
-  int core_resets = 0;
+  bit ready_seen [NUM_STREAMS] = '{default: 1'b0};
 
   function automatic bit core_window(input int edge_number, input int settle = RESET_SETTLE);
     int last;
     last = core_low ? edge_number : core_high_edge + 15;
-    return checks_on && core_resets > 0 && edge_number >= core_low_edge + settle && edge_number <= last;
+    return core_low_edge >= 0 && edge_number >= core_low_edge + settle && edge_number <= last;
   endfunction
 
   // The ingress pipes reset with the core, and start again only once the
@@ -559,9 +564,6 @@ module hqm_tb;
       if (trace) begin
         $display("cycle %0d: core reset", cycle);
       end
-      if (checks_on) begin
-        core_resets++;
-      end
     end
     if (!rst_n) begin
       core_reset_edge();
@@ -593,7 +595,7 @@ module hqm_tb;
         end
       end
     end
-    if (checks_on && core_resets > 0 && !core_low && cycle > core_high_edge + 15) begin
+    if (core_low_edge >= 0 && !core_low && cycle > core_high_edge + 15) begin
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
         if (ing_ready[stream] === 1'b1) begin
           ready_seen[stream] = 1'b1;
@@ -605,7 +607,35 @@ module hqm_tb;
     end
   endfunction
 
+  // The netlist and the bench's own variables start random, so the streams
+  // are judged only from the edge at which the first core reset has cleared
+  // every unit, and the bench starts its records afresh there.
+  function automatic void start_clean();
+    clear_scoreboard();
+    lost.delete();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      exit_open[port] = 1'b0;
+      exit_lost[port] = 1'b0;
+      held[port] = 1'b0;
+      valid_since[port] = -1;
+      exits[port].delete();
+      exit_cycles[port].delete();
+    end
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      taken_cycles[stream].delete();
+    end
+    take_order.delete();
+    last_exit_cycle = cycle;
+    priority_cases = 0;
+    deepest_queue = 0;
+    max_latency = 0;
+    core_reset_acted = 1'b1;
+  endfunction
+
   always @(posedge clk) begin
+    if (!core_reset_acted && core_low_edge >= 0 && cycle >= core_low_edge + RESET_SETTLE) begin
+      start_clean();
+    end
     sample_ingress();
     sample_egress();
     sample_core_reset();
@@ -647,19 +677,20 @@ module hqm_tb;
 
   bit read_busy = 1'b0;
   bit read_addressed = 1'b0;
-  axi_request_t read_current;
+  axi_request_t read_current = '{default: 0};
   int read_age = 0;
   int read_others = 0;
   bit write_busy = 1'b0;
   bit write_addressed = 1'b0;
   bit write_data_taken = 1'b0;
-  axi_request_t write_current;
+  axi_request_t write_current = '{default: 0};
   int write_age = 0;
   int write_others = 0;
   bit rvalid_held = 1'b0;
-  logic [33:0] rvalid_word;
+  logic [33:0] rvalid_word = '0;
   bit bvalid_held = 1'b0;
-  logic [1:0] bvalid_word;
+  logic [1:0] bvalid_word = '0;
+  bit axi_reset_acted = 1'b0;
 
   function automatic int axi_start(input bit write, input logic [15:0] addr, input logic [31:0] data = 0,
                                    input logic [3:0] strb = 4'hF, input int aw_delay = 0, input int w_delay = 0);
@@ -706,17 +737,15 @@ module hqm_tb;
     end else begin
       in_axi_reset = edge_number >= axi_low_edge + 2 && edge_number <= axi_high_edge + 1;
     end
-    return checks_on && (in_axi_reset || core_window(cycle, AXI_RESET_SETTLE));
+    return in_axi_reset || core_window(cycle, AXI_RESET_SETTLE);
   endfunction
 
   // Responses are judged against the state before this edge's handshakes.
   // At the edge that first sees axi_rst_n high the slave's outputs are still
   // those of before its own registered reset, so that edge is not judged.
+  // Nothing is judged before the first AXI reset has cleared the slave.
   function automatic void sample_axi();
     logic [33:0] rword;
-    if (checks_on && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_rvalid, s_axi_bvalid})) begin
-      fail("an AXI ready or valid output is unknown");
-    end
     if (!axi_rst_n && !axi_low) begin
       axi_low = 1'b1;
       axi_low_edge = axi_cycle;
@@ -724,6 +753,17 @@ module hqm_tb;
     if (axi_rst_n && axi_low) begin
       axi_low = 1'b0;
       axi_high_edge = axi_cycle;
+    end
+    if (!axi_reset_acted && axi_low_edge >= 0 && axi_cycle >= axi_low_edge + 2) begin
+      axi_reset_acted = 1'b1;
+      rvalid_held = 1'b0;
+      bvalid_held = 1'b0;
+    end
+    if (!axi_reset_acted) begin
+      return;
+    end
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_rvalid, s_axi_bvalid})) begin
+      fail("an AXI ready or valid output is unknown");
     end
     if (axi_window(axi_cycle) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
       fail("an AXI ready output is high while a domain is in reset");
@@ -1791,7 +1831,6 @@ module hqm_tb;
         fail($sformatf("ing%0d_ready not high after reset", stream));
       end
     end
-    checks_on = 1'b1;
 
     case (test_name)
       "workload": test_workload();
