@@ -100,8 +100,8 @@ foreach line [split [read $input] "\n"] {
     }
 }
 close $input
-set wiring_faults [check_wiring]
-puts "router check: $markers markers, $wiring_faults wiring faults"
+puts "router check: $markers markers"
+source tools/hooks/route_check.tcl
 
 # SAVE
 write_db $results/route.odb
