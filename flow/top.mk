@@ -33,3 +33,57 @@ $(TOP)/place.png: $(TOP)/place.def $(PORT_ABSTRACT) flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP)/place_full.png \
 	  $(OPENROAD) -exit -no_splash flow/top_picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 	convert $(TOP)/place_full.png -resize 2400x $@
+
+# CLOCK TREE
+# Lane repeaters and register-bus stages spread, the trees of both clocks, the port budgets
+# measured on them, and setup and hold repair at the slow and fast corners.
+.PHONY: cts-top route-top finish-top
+cts-top: $(TOP)/cts.odb
+
+PORT_FAST_LIB := $(PORT)/views/hqm_port_fast.lib
+TOP_STAGE_FILES := flow/stage.tcl $(TOP_LAYOUT_SETTINGS) constraints/hqm.func.sdc $(PORT_SLOW_LIB) $(PORT_FAST_LIB)
+
+STAMP_FILES_cts-top = $(TOP)/place.odb flow/top_cts.tcl $(TOP_STAGE_FILES)
+STAMP_WORDS_cts-top = $(PNR) flow/top_cts.tcl $(PNR_VERSION)
+$(TOP)/cts.odb: build/stamps/cts-top.sum $(TOP)/place.odb $(PORT_FAST_LIB)
+	$(PNR) flow/top_cts.tcl > $(TOP)/cts.log 2>&1 || { tail -30 $(TOP)/cts.log; exit 1; }
+	head -2 $(TOP)/reports/cts_timing.rpt
+
+# ROUTING
+# Global route (its overflow reported), repair on its wires, detailed route, fill and the router's check.
+route-top: $(TOP)/route.odb
+
+STAMP_FILES_route-top = $(TOP)/cts.odb flow/top_route.tcl $(TOP_STAGE_FILES)
+STAMP_WORDS_route-top = $(PNR) flow/top_route.tcl $(PNR_VERSION)
+$(TOP)/route.odb: build/stamps/route-top.sum $(TOP)/cts.odb
+	$(PNR) flow/top_route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	cat $(TOP)/reports/route_congestion.rpt
+	head -2 $(TOP)/reports/route_timing.rpt
+
+# FINISH
+# The final database, DEF, netlist and SPEF, the GDS with the partition's and the kit's cells
+# merged in, and a picture.
+finish-top: $(TOP)/final.gds $(TOP)/final.png
+
+STAMP_FILES_finish-top = $(TOP)/route.odb flow/top_finish.tcl $(TOP_STAGE_FILES)
+STAMP_WORDS_finish-top = $(PNR) flow/top_finish.tcl $(PNR_VERSION)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: build/stamps/finish-top.sum $(TOP)/route.odb
+	$(PNR) flow/top_finish.tcl > $(TOP)/finish.log 2>&1 || { tail -30 $(TOP)/finish.log; exit 1; }
+	head -2 $(TOP)/reports/final_timing.rpt
+
+PYTHON ?= python3
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+STREAM_TOP_GDS = $(PYTHON) flow/top_stream_gds.py --def $(TOP)/final.def --top hqm --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	--lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(PORT_ABSTRACT) --partition $(PORT)/final.gds \
+	$(foreach vt,R L SL,--gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --out $(TOP)/final.gds
+STAMP_FILES_gds-top = $(TOP)/final.def $(PORT)/final.gds $(PORT_ABSTRACT) flow/top_stream_gds.py
+STAMP_WORDS_gds-top = $(STREAM_TOP_GDS)
+$(TOP)/final.gds: build/stamps/gds-top.sum $(TOP)/final.def $(PORT)/final.gds
+	$(STREAM_TOP_GDS) > $(TOP)/stream.log 2>&1 || { tail -20 $(TOP)/stream.log; exit 1; }
+	tail -1 $(TOP)/stream.log
+
+$(TOP)/final.png: $(TOP)/final.def $(PORT_ABSTRACT) flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP)/final_full.png \
+	  $(OPENROAD) -exit -no_splash flow/top_picture.tcl > $(TOP)/final_picture.log 2>&1 || { tail -20 $(TOP)/final_picture.log; exit 1; }
+	convert $(TOP)/final_full.png -resize 2400x $@
