@@ -60,3 +60,21 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 0
      - 0
      - 55.1%
+   * - ``port-signoff-2``
+     - ``hqm_port``
+     - whole sign-off, PASS
+     - +142.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 54.6%
+   * - ``top-route-1``
+     - ``hqm``
+     - routed and streamed
+     - -32.0 (sign-off), -47.8 (flow)
+     - -171 (flow)
+     - -9.6 at FF
+     - 362 tracks, accepted
+     - 0
+     - 61,720 cells, 71.5%
