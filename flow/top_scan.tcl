@@ -99,6 +99,27 @@ proc scan_stitch {block max_length chain_ports band_width} {
     dict lappend domains $clock $inst
   }
 
+  # Each clock gets the fewest chains that keep to max_length, and the ports left over go,
+  # one at a time, to the clock whose chains are longest, so that every port carries a chain.
+  set counts {}
+  foreach clock [dict keys $domains] {
+    set count [llength [dict get $domains $clock]]
+    dict set counts $clock [expr {($count + $max_length - 1) / $max_length}]
+  }
+  set spare [expr {$chain_ports - [tcl::mathop::+ {*}[dict values $counts]]}]
+  while {$spare > 0} {
+    set longest ""
+    foreach clock [lsort [dict keys $counts]] {
+      set length [expr {double([llength [dict get $domains $clock]]) / [dict get $counts $clock]}]
+      if {$longest eq "" || $length > $best} {
+        set longest $clock
+        set best $length
+      }
+    }
+    dict incr counts $longest
+    incr spare -1
+  }
+
   set chain 0
   set report {}
   foreach clock [lsort [dict keys $domains]] {
@@ -127,7 +148,7 @@ proc scan_stitch {block max_length chain_ports band_width} {
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 [lsort -index 3 $keyed]]]]
     set count [llength $ordered]
-    set chains [expr {($count + $max_length - 1) / $max_length}]
+    set chains [dict get $counts $clock]
     set length [expr {($count + $chains - 1) / $chains}]
     for {set start 0} {$start < $count} {incr start $length} {
       if {$chain >= $chain_ports} {
