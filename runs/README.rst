@@ -78,3 +78,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 362 tracks, accepted
      - 0
      - 61,720 cells, 71.5%
+   * - ``top-scan-1``
+     - ``hqm``
+     - detailed placement, scan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 chains, 165 to 382 flops
