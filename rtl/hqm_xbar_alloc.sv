@@ -66,6 +66,8 @@ module hqm_xbar_alloc
 
   // GRANT, CREDIT AND TAP REGISTERS
   // The tap takes word 0 one edge after the grant and word 1 two edges after.
+  // A grant takes its credit one edge late, from port_grant, to keep the round robin out of the
+  // count's adder. The port can't be granted in that cycle, since port_grant masks it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
@@ -81,7 +83,7 @@ module hqm_xbar_alloc
         port_grant[port] <= port_grant_next[port];
         tap_select[port] <= port_grant_next[port] | port_grant[port];
         turn[port] <= turn_next[port];
-        credits[port] <= credits[port] + CREDIT_WIDTH'(credit[port]) - CREDIT_WIDTH'(port_grant_next[port] != '0);
+        credits[port] <= credits[port] + CREDIT_WIDTH'(credit[port]) - CREDIT_WIDTH'(port_grant[port] != '0);
       end
     end
   end
