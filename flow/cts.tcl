@@ -140,7 +140,9 @@ report_clock_skew -hold
 # wire behind them, which the last repair_design buffers.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+set_input_delay {*}$at_clk -min [expr {-$eg_ready_hold_margin}] [get_ports eg_ready]
 repair_timing -hold -hold_margin $hold_margin
+set_input_delay {*}$at_clk -min 0 [get_ports eg_ready]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "timing repaired after [expr {[clock seconds] - $start}] s"

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_target [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+set core_target [expr {((1.0 + $routed_growth) / 2.0 * $cell_area + $macro_area) / ($utilization - $tap_share)}]
 puts [format "cells %.1f um2 (%d flops at scan size), macros %.1f um2, core %.1f um2" \
     $cell_area $scan_flops $macro_area $core_target]
 

@@ -60,7 +60,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+set_input_delay {*}$at_clk -min [expr {-$eg_ready_hold_margin}] [get_ports eg_ready]
 repair_timing -hold -hold_margin $hold_margin
+set_input_delay {*}$at_clk -min 0 [get_ports eg_ready]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,10 @@ proc write_stage_report {stage} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
         report_clock_skew
         report_clock_skew -hold
+        foreach name $::corner_names {
+            puts "Corner $name"
+            report_clock_latency -corner $name
+        }
         report_checks -path_delay max -group_path_count 5 -format end
         report_checks -path_delay min -group_path_count 5 -format end
         report_checks -path_delay max -fields {fanout cap slew input_pins}

@@ -14,9 +14,12 @@ ASPECT = 6.0
 ASPECT_TOLERANCE = 0.01                         # of the ratio, for the row and track grids
 CHANNEL_WIDTH = 12.0                            # um
 
-# Skew may reach the spread that sign-off allows the port registers (5% of
-# the period either side of their mean). Insertion delay is held where 5% OCV
-# on the clock paths costs no more than the 33 ps setup uncertainty.
+# Skew is the spread of the clock's arrival over the registers and macros at one
+# corner, late derate against early, as report_clock_latency gives it. Clock-gate
+# pins are not in it, since a gate stands ahead of its registers by design. Skew
+# may reach the spread that sign-off allows the port registers (5% of the period
+# either side of their mean). Insertion delay is held where 5% OCV on the clock
+# paths costs no more than the 33 ps setup uncertainty.
 PERIOD_PS = 1111
 SKEW_PS = 0.10 * PERIOD_PS
 LATENCY_PS = 0.30 * PERIOD_PS
@@ -161,28 +164,30 @@ def check_utilization(report, arguments, layout, masters):
 def clock_figures(path):
     skews = {}
     latencies = {}
+    corner = None
     clock = None
-    uncertainty = 0.0
     with open(path) as handle:
         for line in handle:
+            match = re.match(r"Corner\s+(\S+)\s*$", line)
+            if match:
+                corner = match.group(1)
+                clock = None
+                continue
             match = re.match(r"\s*Clock\s+(\S+)\s*$", line)
             if match:
-                clock = match.group(1)
-                uncertainty = 0.0
+                clock = match.group(1) if corner else None
                 continue
-            match = re.match(r"\s*(-?\d+\.\d+)\s+clock uncertainty\s*$", line)
+            if not clock:
+                continue
+            match = re.match(r"\s*(-?\d+\.\d+)\s+skew\s*$", line)
             if match:
-                uncertainty = float(match.group(1))
-                continue
-            match = re.match(r"\s*(-?\d+\.\d+)\s+(setup|hold) skew\s*$", line)
-            if match and clock:
-                # The timer adds the uncertainty into its skew; the tree's own skew is without it.
-                skew = abs(float(match.group(1)) - uncertainty)
-                skews[clock] = max(skews.get(clock, 0.0), skew)
+                key = f"{clock} at {corner}"
+                skews[key] = max(skews.get(key, 0.0), float(match.group(1)))
                 continue
             match = re.match(r"\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+latency\s*$", line)
-            if match and clock:
-                latencies[clock] = max(latencies.get(clock, 0.0), float(match.group(2)))
+            if match:
+                key = f"{clock} at {corner}"
+                latencies[key] = max(latencies.get(key, 0.0), float(match.group(2)))
     return skews, latencies
 
 
@@ -197,17 +202,18 @@ def check_clock(report, arguments):
         worst = max(skews, key=skews.get)
         report.check("clock skew", skews[worst] <= SKEW_PS,
                      ", ".join(f"{clock} {skew:.1f} ps" for clock, skew in sorted(skews.items()))
-                     + f" (worst pair, uncertainty taken off), limit {SKEW_PS:.0f} ps")
+                     + f" (registers and macros, one corner each), limit {SKEW_PS:.0f} ps")
     else:
-        report.check("clock skew", False, f"{path} holds no clock skew report")
+        report.check("clock skew", False, f"{path} holds no clock latency report for a corner, so the "
+                     "skew can't be read (the flow must print report_clock_latency -corner)")
     if latencies:
         worst = max(latencies, key=latencies.get)
         report.check("insertion delay", latencies[worst] <= LATENCY_PS,
                      ", ".join(f"{clock} {latency:.1f} ps" for clock, latency in sorted(latencies.items()))
                      + f" (latest register clock pin), limit {LATENCY_PS:.0f} ps")
     else:
-        report.check("insertion delay", False, f"{path} holds no clock latency report, so the flow's "
-                     "insertion delay can't be read (it must print report_clock_latency)")
+        report.check("insertion delay", False, f"{path} holds no clock latency report for a corner, so the "
+                     "insertion delay can't be read (the flow must print report_clock_latency -corner)")
 
 
 def check_chains(report, arguments):

@@ -48,7 +48,13 @@ set site_width 0.054
 set top_aspect 6.0
 set top_partitions 8
 set top_extra_width [expr {30.0 + 7 * 10.0 + 10.0}]   ;# AXI region, channels, die margins
-set top_extra_height [expr {50.0 + 4.0}]              ;# strip, die margins
+set top_extra_height [expr {50.0 + 4.0 + 2.16}]       ;# strip, die margins, egress buffer band
+
+# The tree, hold repair and port buffers added 10% to the cell area of the
+# first routed partition (52.6% placed, 54.6% routed). The core is sized for
+# half of that growth, so that the placed and routed figures fall either side
+# of the target.
+set routed_growth 1.10
 
 set core_margin 1.08                            ;# die edge to core, for pin access
 set tap_share 0.0046                            ;# taps and endcaps over the core on this outline
@@ -137,6 +143,10 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 # TIMING REPAIR
 set setup_margin 20
 set hold_margin 15
+# eg_ready comes from a top port through one port buffer, and the first top
+# missed hold on it by 9.6 ps at FF, so its hold is repaired against an arrival
+# this much earlier than its budget.
+set eg_ready_hold_margin 25
 
 # ROUTING
 set route_layer_adjustment 0.25
