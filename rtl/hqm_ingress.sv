@@ -41,6 +41,7 @@ module hqm_ingress
   logic       request_slot;                     // oldest header without a grant
   logic [1:0] pending;                          // whole headers waiting for a grant
   logic       second_word;
+  logic       header_taken;                     // header_done one edge late, for the count
 
   logic take;
   logic header_done;
@@ -99,6 +100,7 @@ module hqm_ingress
       request_slot <= 1'b0;
       pending <= '0;
       second_word <= 1'b0;
+      header_taken <= 1'b0;
       header_count <= '0;
     end else begin
       write_pointer <= write_pointer_next;
@@ -107,7 +109,8 @@ module hqm_ingress
       request_slot <= request_slot ^ grant;
       pending <= pending + 2'(header_done) - 2'(grant);
       second_word <= grant;
-      header_count <= header_count + 32'(header_done);
+      header_taken <= header_done;
+      header_count <= header_count + 32'(header_taken);
     end
   end
 
