@@ -68,8 +68,10 @@ module hqm_regbus
     end
   end
 
+  // The access is loaded in every idle cycle, not only on take, so that the
+  // request level from axi_clk drives a few registers and not the whole access.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (state == IDLE) begin
       bus_target <= PORT_WIDTH'(region - 4'd1);
       bus_write <= request_write;
       bus_addr <= request_address[RB_ADDR_WIDTH+1:2];
