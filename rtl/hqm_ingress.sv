@@ -37,7 +37,7 @@ module hqm_ingress
   logic [2:0] read_pointer;                     // next word launched
   logic [2:0] write_pointer_next;
   logic [2:0] read_pointer_next;
-  logic [2:0] word_count_next;
+  logic [2:0] held_after_launch;                // words held after this edge, without this cycle's take
   logic       request_slot;                     // oldest header without a grant
   logic [1:0] pending;                          // whole headers waiting for a grant
   logic       second_word;
@@ -53,7 +53,7 @@ module hqm_ingress
 
   assign write_pointer_next = write_pointer + 3'(take);
   assign read_pointer_next = read_pointer + 3'(launch_word);
-  assign word_count_next = write_pointer_next - read_pointer_next;
+  assign held_after_launch = write_pointer - read_pointer_next;
 
   // WRITE SIDE
   // Each word entry has its own clock gate in place of a load enable. The
@@ -105,7 +105,7 @@ module hqm_ingress
     end else begin
       write_pointer <= write_pointer_next;
       read_pointer <= read_pointer_next;
-      ing_ready <= word_count_next != 3'd4;
+      ing_ready <= take ? held_after_launch != 3'd3 : held_after_launch != 3'd4;
       request_slot <= request_slot ^ grant;
       pending <= pending + 2'(header_done) - 2'(grant);
       second_word <= grant;
