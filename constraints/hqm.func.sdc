@@ -65,10 +65,18 @@ set_output_delay {*}$at_axi_clk -max 1111 $axi_outputs
 set_output_delay {*}$at_axi_clk -min 0 $axi_outputs
 
 # Scan
-# 40% of the period outside, as in shift mode. Chains of both clocks are timed against clk, which
-# shares its rising edges with axi_clk.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$at_clk -max 444 $scan_inputs
-set_input_delay {*}$at_clk -min 0 $scan_inputs
-set_output_delay {*}$at_clk -max 444 [get_ports scan_out*]
-set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
+# 40% of the period outside, as in shift mode. Port 0 carries the chain of axi_clk, since the flow gives
+# the chains their ports in clock name order, and is timed against axi_clk. Timed against clk, its
+# output took hold delay for the early fast-corner arrival of axi_clk and then missed setup by 68 ps.
+set clock_scan_inputs [concat [get_ports scan_en] [get_ports -regexp {scan_in\[[1-9][0-9]*\]}]]
+set_input_delay {*}$at_clk -max 444 $clock_scan_inputs
+set_input_delay {*}$at_clk -min 0 $clock_scan_inputs
+set clock_scan_outputs [get_ports -regexp {scan_out\[[1-9][0-9]*\]}]
+set_output_delay {*}$at_clk -max 444 $clock_scan_outputs
+set_output_delay {*}$at_clk -min 0 $clock_scan_outputs
+set axi_scan_input [get_ports {scan_in[0]}]
+set_input_delay {*}$at_axi_clk -max 444 $axi_scan_input
+set_input_delay {*}$at_axi_clk -min 0 $axi_scan_input
+set axi_scan_output [get_ports {scan_out[0]}]
+set_output_delay {*}$at_axi_clk -max 444 $axi_scan_output
+set_output_delay {*}$at_axi_clk -min 0 $axi_scan_output

@@ -57,6 +57,9 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 # The top's own chains use scan ports 0 to top_scan_chains - 1.
 set chains [scan_stitch $block $scan_chain_max $top_scan_chains $scan_band]
+if {[lindex $chains 0 1] ne "axi_clk"} {
+  error "scan port 0 carries the [lindex $chains 0 1] chain, but the constraints time it against axi_clk"
+}
 global_connect
 
 # REPAIR
