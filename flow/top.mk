@@ -37,7 +37,7 @@ $(TOP)/place.png: $(TOP)/place.def $(PORT_ABSTRACT) flow/top_picture.tcl
 # CLOCK TREE
 # Lane repeaters and register-bus stages spread, the trees of both clocks, the port budgets
 # measured on them, and setup and hold repair at the slow and fast corners.
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top eco-top finish-top
 cts-top: $(TOP)/cts.odb
 
 PORT_FAST_LIB := $(PORT)/views/hqm_port_fast.lib
@@ -60,14 +60,25 @@ $(TOP)/route.odb: build/stamps/route-top.sum $(TOP)/cts.odb
 	cat $(TOP)/reports/route_congestion.rpt
 	head -2 $(TOP)/reports/route_timing.rpt
 
+# ECO
+# Slew, load and hold repaired on the routed wires, with only new and resized cells moved
+# and only their nets routed again.
+eco-top: $(TOP)/eco.odb
+
+STAMP_FILES_eco-top = $(TOP)/route.odb flow/top_eco.tcl $(TOP_STAGE_FILES)
+STAMP_WORDS_eco-top = $(PNR) flow/top_eco.tcl $(PNR_VERSION)
+$(TOP)/eco.odb: build/stamps/eco-top.sum $(TOP)/route.odb
+	$(PNR) flow/top_eco.tcl > $(TOP)/eco.log 2>&1 || { tail -30 $(TOP)/eco.log; exit 1; }
+	head -2 $(TOP)/reports/eco_timing.rpt
+
 # FINISH
 # The final database, DEF, netlist and SPEF, the GDS with the partition's and the kit's cells
 # merged in, and a picture.
 finish-top: $(TOP)/final.gds $(TOP)/final.png
 
-STAMP_FILES_finish-top = $(TOP)/route.odb flow/top_finish.tcl $(TOP_STAGE_FILES)
+STAMP_FILES_finish-top = $(TOP)/eco.odb flow/top_finish.tcl $(TOP_STAGE_FILES)
 STAMP_WORDS_finish-top = $(PNR) flow/top_finish.tcl $(PNR_VERSION)
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: build/stamps/finish-top.sum $(TOP)/route.odb
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: build/stamps/finish-top.sum $(TOP)/eco.odb
 	$(PNR) flow/top_finish.tcl > $(TOP)/finish.log 2>&1 || { tail -30 $(TOP)/finish.log; exit 1; }
 	head -2 $(TOP)/reports/final_timing.rpt
 

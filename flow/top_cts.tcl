@@ -108,31 +108,9 @@ dict for {index registers} $stages {
 detailed_placement
 
 # PORT BUFFERS
-# Every switching port of the strip and the AXI region meets a buffer alone.
-# The egress ports run straight to the partitions' own buffered outputs, and
-# no row lies near them, so their buffers are taken out again.
+# Every switching port meets a buffer alone. The egress ports' buffers stand
+# in the band under their partition.
 buffer_ports
-set egress_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match egr* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      lappend egress_buffers [$inst getName]
-    }
-  }
-}
-puts "port buffers on egress ports taken out: [llength $egress_buffers]"
-if {[llength $egress_buffers] > 0} {
-  remove_buffers {*}$egress_buffers
-}
-
-# A cell on an egress net could only stand in the strip, and its wires
-# would climb the channels from the die's south edge, so repairs leave
-# these nets as they are.
-set_dont_touch [get_nets -of_objects [get_ports egr*]]
 detailed_placement
 
 # CLOCK TREES
@@ -198,12 +176,14 @@ report_clock_skew
 report_clock_skew -hold
 
 # TIMING REPAIR
-# scan_en is freed for the repair so that the shift paths get hold repair,
-# and held at 0 again for the reports.
+# scan_en is freed for the hold repair only, so that the shift paths get it,
+# and held at 0 again for the reports. Freed during the setup repair, its
+# functional budget from the north edge to every flop of the die asked for
+# 33,000 resized cells and 900 buffers.
 set setup_margin_tree 20
 set hold_margin 15
-unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_tree
+unset_case_analysis [get_ports scan_en]
 
 # Each ingress input reaches four word registers, clocked behind their
 # gates up to 70 ps after the mean arrival that the input budget counts

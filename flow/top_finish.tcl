@@ -8,7 +8,7 @@ file mkdir $reports
 set start [clock seconds]
 
 # READ
-read_db $results_dir/route.odb
+read_db $results_dir/eco.odb
 set block [ord::get_db_block]
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set partition_fast_lib [string map {_slow.lib _fast.lib} $partition_lib]
@@ -48,5 +48,4 @@ foreach corner $corner_names {
 # REPORTS
 write_stage_report final
 file rename -force $results_dir/final_timing.rpt $reports/final_timing.rpt
-report_clock_latency -include_internal_latency > $reports/final_clock_latency.rpt
 puts "finish done after [expr {[clock seconds] - $start}] s"

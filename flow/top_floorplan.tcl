@@ -66,7 +66,8 @@ set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$die_width - $margin_x}]
 set core_ury [expr {$die_height - $margin_y}]
-set partition_top [expr {$core_lly + $height}]
+set partition_bottom [expr {$core_lly + $egress_band}]
+set partition_top [expr {$partition_bottom + $height}]
 set strip_bottom [expr {$partition_top + $row_halo}]
 set strip_height [expr {$core_ury - $partition_top}]
 puts [format "partition %.3f x %.3f um, %d copies, channel %.3f um" $width $height $count $channel]
@@ -80,24 +81,28 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PARTITION ROW
-# Flush with the south core edge, west to east in name order.
+# West to east in name order, over the egress band.
 set partition_x {}
 for {set index 0} {$index < $count} {incr index} {
   set x [expr {$first_x + $index * $pitch}]
   lappend partition_x $x
-  place_macro -macro_name [lindex $partitions $index] -location [list $x $core_lly] -orientation R0 -exact
+  place_macro -macro_name [lindex $partitions $index] -location [list $x $partition_bottom] -orientation R0 -exact
 }
 foreach name $partitions {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
 # ROWS
-# Top cells live in the strip and the AXI region only, so rows beside and between
-# the partitions are cut back to the AXI region.
+# Top cells live in the strip, the AXI region and the egress band, so rows beside
+# and between the partitions are cut back to the AXI region. The band's rows run
+# the full length under the partitions and hold the egress port buffers.
 set axi_east [expr {$first_x - $row_halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[um [$box yMin]] >= $strip_bottom - 1e-6} {
+    continue
+  }
+  if {[um [$box yMax]] <= $partition_bottom - $row_halo + 1e-6} {
     continue
   }
   set site_width [$row getSpacing]
@@ -119,7 +124,7 @@ foreach row [$block getRows] {
 # CHANNEL BLOCKAGES
 for {set index 0} {$index < $count - 1} {incr index} {
   set x [expr {[lindex $partition_x $index] + $width}]
-  create_blockage -region [list $x $core_lly [expr {$x + $channel}] $partition_top]
+  create_blockage -region [list $x $partition_bottom [expr {$x + $channel}] $partition_top]
 }
 
 # TAPS

@@ -60,17 +60,17 @@ report_strip_cuts $block $reports/route_strip_cuts.rpt [ord::dbu_to_microns $par
 puts "global route done after [expr {[clock seconds] - $start}] s"
 
 # TIMING REPAIR
-# Setup and hold again on the global routes, with scan_en freed and the
-# delay cells allowed for hold as after the tree, and the routes of the
-# changed nets redone. Design rules were repaired after the tree: a second
+# Setup and hold again on the global routes, with scan_en freed for the
+# hold repair and the delay cells allowed for it as after the tree, and the
+# routes of the changed nets redone. Design rules were repaired after the tree: a second
 # pass here sharpened the edges of 13,000 nets near the partitions with
 # 24,500 buffers and cost the lanes 500 ps.
 set route_setup_margin 10
 set hold_margin 15
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports scan_en]
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

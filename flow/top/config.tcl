@@ -37,6 +37,7 @@ set channel_max 12.0
 set strip_min 45.0              ;# lanes and register bus need about 34 um of M4 and M6
 set partition_grid_x 0.432      ;# common multiple of the site and the M1, M3, M4 and M5 pitches
 set row_halo 1.08               ;# rows kept off the partitions
+set egress_band 2.16            ;# core edge to partitions: four rows of egress port buffers and the halo
 
 # PLACEMENT GUIDES
 # Skid buffers sit in the north band of the strip under their pin group, taps and
@@ -62,7 +63,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap5_width 0.12
 set strap5_spacing 0.072
-set strap5_pitch 10.8
+set strap5_pitch 21.6             ;# each M5 strap drops a via stack to every rail, which cuts M3 and M4 in the strip
 set strap5_offset 0.3
 set strap6_width 0.288
 set strap6_spacing 0.096
