@@ -86,7 +86,7 @@ Every stream asks for one port at a time, so the allocator is eight independent 
 - port ``p`` was not granted at the last edge;
 - the credit count of ``p`` is above zero, or a returned credit arrives in this cycle.
 
-The choice among requesting streams is round robin, starting after the stream granted last. A grant is registered and takes one credit. The stream and the port are each busy for the two cycles of the header, and their next grant comes two edges later at the earliest.
+The choice among requesting streams is round robin, starting after the stream granted last. A grant is registered and takes one credit at the next edge, from the registered grant, which keeps the round robin out of the count's adder. The port can't be granted in that cycle, so no grant reads a count that is one too high. The stream and the port are each busy for the two cycles of the header, and their next grant comes two edges later at the earliest.
 
 Each credit count starts at ``PORT_IN_HEADERS`` (5) when the core leaves reset. It rises one edge after each ``xin_credit`` pulse, which is registered in the strip beside the tap. An assertion checks that it never exceeds ``PORT_IN_HEADERS``.
 
@@ -403,7 +403,8 @@ The die is a 6:1 rectangle with ingress on the north edge, each egress stream on
 
 - A north strip, the full length and 50 um high, holds the four skid buffers under their pin groups in the middle third, the allocator at the centre, and the eight taps and register-bus stages.
 - An AXI region of 30 um at the west end holds the AXI slave and the root of the register bus.
-- The eight partitions sit in one row under the strip, flush with the south core edge, with plain 10 um channels between them that hold no top cells.
+- The eight partitions sit in one row under the strip, with plain 10 um channels between them that hold no top cells.
+- An egress band of 2.16 um between the south core edge and the partitions holds four rows for the egress port buffers. Every switching port of the top needs a buffer of its own, and with the partitions flush with the core edge the 2,240 egress ports had none (first routed top).
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -434,14 +435,16 @@ The partition area ``A`` is cells and macros over 52% utilization. Our first est
 
 ``A`` = 9,470 / 0.52 = 18,200 um2. The flop count includes the input FIFO of five headers, the egress FIFO of six words, the counters, the bitmap and the tables.
 
-With partition width ``w``, height ``h``, a 50 um strip, the 30 um AXI region, seven channels of 10 um, and die margins of 5 um at each end and 2 um north and south, the 6:1 outline gives::
+With partition width ``w``, height ``h``, a 50 um strip, the 30 um AXI region, seven channels of 10 um, the egress band of 2.16 um, and die margins of 5 um at each end and 2 um north and south, the 6:1 outline gives::
 
-    8w + 30 + 70 + 10 = 6 (h + 50 + 4)
+    8w + 30 + 70 + 10 = 6 (h + 50 + 4 + 2.16)
     w h = A
 
 For the estimate this gives ``h`` = 139 um and ``w`` = 131 um, and a die of 8 x 131 + 110 = 1,158 um by 193 um.
 
-The first synthesis of the partition gave 18,111 cells with 7,068 flops. Counting each flop at the size of its scan twin, the cells take 3,706 um2, and cells and macros together 9,675 um2. Over 52%, with the tap cells (0.5%) added, the core is 18,741 um2. The floorplan makes it 132.5 x 141.5 um, and with a 1.08 um margin for pin access the partition is 134.6 x 143.6 um. The same equation then gives a die of about 1,187 x 198 um, and the top's first floorplan, snapped to its grids, is 1,188.0 x 197.9 um with a 49.95 um strip. The die is fixed at RTL freeze.
+The first synthesis of the partition gave 18,111 cells with 7,068 flops. Counting each flop at the size of its scan twin, the cells take 3,706 um2, and cells and macros together 9,675 um2. Over 52%, with the tap cells (0.5%) added, the core is 18,741 um2. The floorplan makes it 132.5 x 141.5 um, and with a 1.08 um margin for pin access the partition is 134.6 x 143.6 um. The same equation then gives a die of about 1,187 x 198 um, and the top's first floorplan, snapped to its grids, is 1,188.0 x 197.9 um with a 49.95 um strip.
+
+Utilization is counted over cells, taps and macros in the core, and is held within 1.5 points of 52% at placement and after routing. The clock tree, hold repair and port buffers added 10% to the cell area of the first routed partition (52.6% placed, 54.6% routed), so the core is sized for the cell area plus half of that growth. The core is then 134.6 x 142.6 um and the partition 136.7 x 144.7 um. The die is fixed at RTL freeze.
 
 Strip
 ~~~~~
@@ -490,7 +493,15 @@ Both sides of the partition boundary are registered. The partition's constraints
      - 484
      - the top's 444 plus 40 for the wire from the partition edge to the die edge
 
-``eg_ready`` shares the ``eg_*`` budget although it drives logic inside the partition in the same cycle.
+``eg_ready`` shares the ``eg_*`` budget although it drives logic inside the partition in the same cycle. The top drives it from its port through one buffer, and the first routed top missed hold on it by 9.6 ps at FF, so the partition's flow repairs its hold against an arrival 25 ps before the budget.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is held to two figures, which our own scripts read from the flow's last report at each corner:
+
+- Skew, the spread of clock arrival over the registers and macros with the late derate against the early one, at most 10% of the period (111 ps). A partition's clock pin counts with the partition's own insertion delay from its timing view. Clock-gate pins are not counted, because a gate stands ahead of its registers by design. Sign-off holds the port registers to a tighter spread of their own.
+- Insertion delay, the latest arrival at a register or macro from the level's clock port. Each level's own tree is at most 30% of the period (333 ps), where 5% OCV on it costs no more than the 33 ps setup uncertainty. The top's registers are clocked with the partitions' registers, so the top's figure holds both trees and is at most 667 ps.
 
 Power
 ~~~~~

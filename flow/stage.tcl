@@ -44,7 +44,7 @@ proc write_stage_report {stage} {
         report_clock_skew -hold
         foreach name $::corner_names {
             puts "Corner $name"
-            report_clock_latency -corner $name
+            report_clock_latency -include_internal_latency -corner $name
         }
         report_checks -path_delay max -group_path_count 5 -format end
         report_checks -path_delay min -group_path_count 5 -format end

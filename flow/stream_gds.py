@@ -59,6 +59,8 @@ def main():
         sys.exit(f"{len(missing)} cells have no layout: {', '.join(missing[:10])}")
     write_options = db.SaveLayoutOptions()
     write_options.format = "GDS2"
+    # No time stamps, so that the same layout always streams to the same file.
+    write_options.gds2_write_timestamps = False
     write_options.select_cell(top.cell_index())
     layout.write(args.out, write_options)
     print(f"wrote {args.out}: {len(masters)} masters, {len(args.empty)} without layout")

@@ -15,14 +15,17 @@ ASPECT_TOLERANCE = 0.01                         # of the ratio, for the row and 
 CHANNEL_WIDTH = 12.0                            # um
 
 # Skew is the spread of the clock's arrival over the registers and macros at one
-# corner, late derate against early, as report_clock_latency gives it. Clock-gate
-# pins are not in it, since a gate stands ahead of its registers by design. Skew
-# may reach the spread that sign-off allows the port registers (5% of the period
-# either side of their mean). Insertion delay is held where 5% OCV on the clock
-# paths costs no more than the 33 ps setup uncertainty.
+# corner, late derate against early, as report_clock_latency gives it, with a
+# partition's own insertion delay added at its clock pin. Clock-gate pins are not
+# in it, since a gate stands ahead of its registers by design. Skew may reach the
+# spread that sign-off allows the port registers (5% of the period either side of
+# their mean). Each level's own tree is held where 5% OCV on it costs no more than
+# the 33 ps setup uncertainty (30% of the period), and the top's registers are
+# clocked with the partitions' registers, so its insertion delay holds both trees.
 PERIOD_PS = 1111
 SKEW_PS = 0.10 * PERIOD_PS
-LATENCY_PS = 0.30 * PERIOD_PS
+TREE_PS = 0.30 * PERIOD_PS
+LATENCY_PS = {"hqm_port": TREE_PS, "hqm": 2 * TREE_PS}
 
 LEVELS = {
     "hqm_port": ["slvt", "utilization", "clock", "chains"],
@@ -208,9 +211,10 @@ def check_clock(report, arguments):
                      "skew can't be read (the flow must print report_clock_latency -corner)")
     if latencies:
         worst = max(latencies, key=latencies.get)
-        report.check("insertion delay", latencies[worst] <= LATENCY_PS,
+        limit = LATENCY_PS[arguments.level]
+        report.check("insertion delay", latencies[worst] <= limit,
                      ", ".join(f"{clock} {latency:.1f} ps" for clock, latency in sorted(latencies.items()))
-                     + f" (latest register clock pin), limit {LATENCY_PS:.0f} ps")
+                     + f" (latest register clock pin), limit {limit:.0f} ps")
     else:
         report.check("insertion delay", False, f"{path} holds no clock latency report for a corner, so the "
                      "insertion delay can't be read (the flow must print report_clock_latency -corner)")
