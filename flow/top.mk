@@ -21,6 +21,7 @@ $(TOP)/floorplan.odb $(TOP)/floorplan.def &: build/stamps/floorplan-top.sum $(TO
 # Scan flops are swapped in, placed, stitched by location, repaired and legalized in one stage,
 # followed by a global route for the strip's congestion.
 STAMP_FILES_place-top = $(TOP)/floorplan.odb flow/top_place.tcl flow/top_scan.tcl $(TOP_LAYOUT_SETTINGS) \
+  tools/hooks/top_place_settings.tcl \
   constraints/hqm.func.sdc $(PORT_SLOW_LIB)
 STAMP_WORDS_place-top = $(PNR) flow/top_place.tcl $(PNR_VERSION)
 $(TOP)/place.odb $(TOP)/place.def $(TOP)/place.v &: build/stamps/place-top.sum $(TOP)/floorplan.odb $(PORT_SLOW_LIB)
@@ -53,7 +54,7 @@ $(TOP)/cts.odb: build/stamps/cts-top.sum $(TOP)/place.odb $(PORT_FAST_LIB)
 # Global route (its overflow reported), repair on its wires, detailed route, fill and the router's check.
 route-top: $(TOP)/route.odb
 
-STAMP_FILES_route-top = $(TOP)/cts.odb flow/top_route.tcl $(TOP_STAGE_FILES)
+STAMP_FILES_route-top = $(TOP)/cts.odb flow/top_route.tcl tools/hooks/routed_repair.tcl $(TOP_STAGE_FILES)
 STAMP_WORDS_route-top = $(PNR) flow/top_route.tcl $(PNR_VERSION)
 $(TOP)/route.odb: build/stamps/route-top.sum $(TOP)/cts.odb
 	$(PNR) flow/top_route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }

@@ -27,7 +27,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The strip is far from full, so repairs may spend area on speed.
-set_opt_config -area_per_period $area_per_period
+source tools/hooks/top_place_settings.tcl
 
 # SCAN FLOPS
 scan_swap $block scan_en

@@ -97,6 +97,18 @@ if {$antenna_nets > 0} {
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 puts "detailed route done after [expr {[clock seconds] - $start}] s"
 
+# REPAIR ON ROUTES
+# The global routes' estimate of the lanes was 500 ps off their placement
+# estimate, so timing, slew and load are repaired again on extracted routes.
+# Each round is routed and extracted again, late long nets are first moved
+# to faster layers, and a round that loses is taken back. scan_en stays held:
+# the shift paths had their hold repair on the global routes.
+set routed_setup_margin 10
+set routed_hold_margin 5
+set routed_route_seconds 2400
+source tools/hooks/routed_repair.tcl
+puts "repair on routes done after [expr {[clock seconds] - $start}] s"
+
 # FILL
 # Fillers without metal only, since decap cells have M1 shapes that the
 # wires already drawn do not keep clear of.

@@ -22,7 +22,10 @@ foreach vt {RVT LVT SLVT} {
   }
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# The two smallest buffers are kept out as well. Repeating the 1,100 um lanes,
+# repair strung up to fifteen of them on one lane bit at about 2,100 ps/mm,
+# against 335 ps/mm for well sized repeaters.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* BUFx2_ASAP7* BUFx3_ASAP7*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
