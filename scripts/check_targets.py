@@ -14,8 +14,8 @@ ASPECT = 6.0
 ASPECT_TOLERANCE = 0.01                         # of the ratio, for the row and track grids
 CHANNEL_WIDTH = 12.0                            # um
 
-# Skew is the spread of the clock's arrival over the registers and macros at one
-# corner, late derate against early, as report_clock_latency gives it, with a
+# Skew is the spread of the clock's rising edge over the registers and macros at
+# one corner, late derate against early, as report_clock_latency gives it, with a
 # partition's own insertion delay added at its clock pin. Clock-gate pins are not
 # in it, since a gate stands ahead of its registers by design. Skew may reach the
 # spread that sign-off allows the port registers (5% of the period either side of
@@ -169,6 +169,7 @@ def clock_figures(path):
     latencies = {}
     corner = None
     clock = None
+    edge = None
     with open(path) as handle:
         for line in handle:
             match = re.match(r"Corner\s+(\S+)\s*$", line)
@@ -179,8 +180,14 @@ def clock_figures(path):
             match = re.match(r"\s*Clock\s+(\S+)\s*$", line)
             if match:
                 clock = match.group(1) if corner else None
+                edge = None
                 continue
-            if not clock:
+            match = re.match(r"\s*(rise|fall)\s+->\s+(rise|fall)\s*$", line)
+            if match:
+                edge = match.group(1)
+                continue
+            # Every register and macro takes the rising edge, so the falling edge's spread is not skew.
+            if not clock or edge != "rise":
                 continue
             match = re.match(r"\s*(-?\d+\.\d+)\s+skew\s*$", line)
             if match:
