@@ -73,3 +73,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# A header is exactly two words, so the ingress counts words and only checks last
+# against that count by assertion.
+[[allow]]
+what = "unread_input"
+names = ["ing0_last", "ing1_last", "ing2_last", "ing3_last"]
+reason = "a header is exactly two words and the word count marks word 1; last is checked against it by assertion"
+
+# Registers are 32 bits wide and word aligned.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the low two bits of the AXI4-Lite byte address are ignored, as the interface specifies"
