@@ -68,10 +68,14 @@ set_output_delay {*}$at_axi_clk -min 0 $axi_outputs
 # 40% of the period outside, as in shift mode. Port 0 carries the chain of axi_clk, since the flow gives
 # the chains their ports in clock name order, and is timed against axi_clk. Timed against clk, its
 # output took hold delay for the early fast-corner arrival of axi_clk and then missed setup by 68 ps.
-set clock_scan_inputs [concat [get_ports scan_en] [get_ports -regexp {scan_in\[[1-9][0-9]*\]}]]
+set clock_scan_inputs [get_ports scan_en]
+set clock_scan_outputs {}
+for {set chain 1} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend clock_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend clock_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$at_clk -max 444 $clock_scan_inputs
 set_input_delay {*}$at_clk -min 0 $clock_scan_inputs
-set clock_scan_outputs [get_ports -regexp {scan_out\[[1-9][0-9]*\]}]
 set_output_delay {*}$at_clk -max 444 $clock_scan_outputs
 set_output_delay {*}$at_clk -min 0 $clock_scan_outputs
 set axi_scan_input [get_ports {scan_in[0]}]
