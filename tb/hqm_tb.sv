@@ -934,6 +934,43 @@ module hqm_tb;
     end
   endtask
 
+  // A write and a read in flight together. Their order is free, so a read of
+  // the register being written may return its old or its new value. A positive
+  // lag presents the write that many axi_clk cycles after the read, a negative
+  // one presents the read once the write has been taken.
+  task automatic expect_pair(input logic [15:0] write_addr, input logic [31:0] write_data,
+                             input logic [3:0] write_strb, input logic [1:0] write_resp,
+                             input logic [15:0] read_addr, input logic [31:0] read_old,
+                             input logic [31:0] read_new, input logic [1:0] read_resp, input int lag);
+    int write_id;
+    int read_id;
+    axi_result_t write_result;
+    axi_result_t read_result;
+    if (lag < 0) begin
+      write_id = axi_start(1'b1, write_addr, write_data, write_strb);
+      while (!axi_results.exists(write_id)
+             && !(write_busy && write_current.id == write_id && write_addressed && write_data_taken)) begin
+        @(negedge clk);
+      end
+      read_id = axi_start(1'b0, read_addr);
+    end else begin
+      read_id = axi_start(1'b0, read_addr);
+      write_id = axi_start(1'b1, write_addr, write_data, write_strb, lag, lag);
+    end
+    axi_wait(write_id, write_result);
+    axi_wait(read_id, read_result);
+    if (write_result.aborted || write_result.resp !== write_resp) begin
+      fail($sformatf("write %h beside a read of %h (lag %0d) gave resp %0d, expected %0d",
+                     write_addr, read_addr, lag, write_result.resp, write_resp));
+    end
+    if (read_result.aborted || read_result.resp !== read_resp
+        || !(read_result.data === read_old || read_result.data === read_new)) begin
+      fail($sformatf("read %h beside a write of %h (lag %0d) gave %h resp %0d, expected %h or %h resp %0d",
+                     read_addr, write_addr, lag, read_result.data, read_result.resp, read_old, read_new,
+                     read_resp));
+    end
+  endtask
+
   // SEQUENCES
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -1734,6 +1771,15 @@ module hqm_tb;
     int ids [$];
     axi_result_t result;
     logic [15:0] address;
+    logic [31:0] class_config [NUM_PORTS];   // CLASS_CFG[3] of each port
+    logic [31:0] config_value;
+    logic [31:0] value;
+    logic [15:0] own;
+    logic [15:0] neighbour;
+    int port;
+    int other;
+    int lag;
+    int lags [4] = '{0, 2, 0, -1};
     random_write_order = 1'b1;
     ready_percent = 70;
     run_script({cases, "/regmap.memh"});
@@ -1771,6 +1817,51 @@ module hqm_tb;
       expect_read(port_address(index, REG_CLASS_CFG + 16'h8), 32'h0070_0000 | index);
     end
     ready_percent = 100;
+
+    // a write and a read together, each with its own response and data
+    // Watermarks of 256 and up drop nothing, so these values leave admission as it was.
+    // The slave alternates, so the second pair at lag 0 of each group, which follows a
+    // write that finished last, starts its read while its write waits.
+    config_value = 32'(NUM_STREAMS << 8 | NUM_PORTS << 4 | NUM_CLASSES);
+    for (int index = 0; index < NUM_PORTS; index++) begin
+      class_config[index] = 32'h0100_0000 | 32'(index) << 20;
+      expect_write(port_address(index, REG_CLASS_CFG + 16'hC), class_config[index], 4'hF, RESP_OKAY);
+    end
+    for (int step = 0; step < 32; step++) begin
+      lag = lags[step % 4];
+      port = step % NUM_PORTS;
+      other = (port + 3) % NUM_PORTS;
+      own = port_address(port, REG_CLASS_CFG + 16'hC);
+      neighbour = port_address(other, REG_CLASS_CFG + 16'hC);
+      value = 32'h0100_0000 | 32'(port) << 20 | 32'(step / NUM_PORTS + 1) << 16;
+      case (step / 4)
+        0: begin
+          expect_pair(own, value, 4'hF, RESP_OKAY, own, class_config[port], value, RESP_OKAY, lag);
+          class_config[port] = value;
+        end
+        1: begin
+          expect_pair(own, value, 4'hF, RESP_OKAY, neighbour, class_config[other], class_config[other], RESP_OKAY,
+                      lag);
+          class_config[port] = value;
+        end
+        2: expect_pair(REG_ID, value, 4'hF, RESP_SLVERR, own, class_config[port], class_config[port], RESP_OKAY,
+                       lag);
+        3: begin
+          expect_pair(own, value, 4'hF, RESP_OKAY, 16'h9000 + 16'(step) * 16'h0300, 0, 0, RESP_DECERR, lag);
+          class_config[port] = value;
+        end
+        4: expect_pair(16'hFFFC - 16'(step) * 16'h0100, value, 4'hF, RESP_DECERR, REG_ID, ID_VALUE, ID_VALUE,
+                       RESP_OKAY, lag);
+        5: expect_pair(port_address(port, REG_ENQ_COUNT), value, 4'hF, RESP_SLVERR, REG_CONFIG, config_value,
+                       config_value, RESP_OKAY, lag);
+        6: expect_pair(own, value, 4'h0, RESP_OKAY, own, class_config[port], class_config[port], RESP_OKAY, lag);
+        default: expect_pair(port_address(port, 16'h0800), value, 4'hF, RESP_DECERR, neighbour, class_config[other],
+                             class_config[other], RESP_OKAY, lag);
+      endcase
+    end
+    for (int index = 0; index < NUM_PORTS; index++) begin
+      expect_read(port_address(index, REG_CLASS_CFG + 16'hC), class_config[index]);
+    end
 
     // traffic while registers are read
     gap_inside = 20;
