@@ -66,12 +66,18 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap5_width 0.12
 set strap5_spacing 0.072
-set strap5_pitch 21.6             ;# each M5 strap drops a via stack to every rail, which cuts M3 and M4 in the strip
+# Each M5 strap drops a via stack to every rail, which cuts M3 and M4 in the strip.
+# At 21.6 um the rails between the stacks gave 2.6% of static drop under the
+# ingress buffers and up to 0.9% over the taps, against 1.5%.
+set strap5_pitch 10.8
 set strap5_offset 0.3
 set strap6_width 0.288
 set strap6_spacing 0.096
-set strap6_pitch 10.8
-set strap6_offset 2.0
+# Every 5.4 um, so that the M5 straps carry each rail's current at most 2.7 um.
+# At 10.8 um the flow's own analysis, at a uniform activity, read 1.37% of drop
+# in the strip, and 0.63% at 5.4 um.
+set strap6_pitch 5.4
+set strap6_offset 0.8               ;# the last pair 0.2 um under the core's north edge, over the ingress buffers
 set strap7_width 0.544
 set strap7_spacing 0.256
 set strap7_pitch 10.816
