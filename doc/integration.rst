@@ -1,7 +1,7 @@
 HQM integration notes
 =====================
 
-HQM is delivered as one hardened block, ``hqm``, for each of the eight slices of the switch. It sits between the ingress and egress pipes of its slice, which is why its outline is long and narrow (6:1, about 1,160 x 193 um until the die is fixed at RTL freeze). Inside it are eight copies of the partition ``hqm_port``. Ports, registers and behaviour are given in "HQM interface", and the design in "HQM specification".
+HQM is delivered as one hardened block, ``hqm``, for each of the eight slices of the switch. It sits between the ingress and egress pipes of its slice, which is why its outline is long and narrow (6:1, 1,204.8 x 200.6 um). Inside it are eight copies of the partition ``hqm_port``. Ports, registers and behaviour are given in "HQM interface", and the design in "HQM specification".
 
 Pin edges
 ---------

@@ -444,7 +444,7 @@ For the estimate this gives ``h`` = 139 um and ``w`` = 131 um, and a die of 8 x 
 
 The first synthesis of the partition gave 18,111 cells with 7,068 flops. Counting each flop at the size of its scan twin, the cells take 3,706 um2, and cells and macros together 9,675 um2. Over 52%, with the tap cells (0.5%) added, the core is 18,741 um2. The floorplan makes it 132.5 x 141.5 um, and with a 1.08 um margin for pin access the partition is 134.6 x 143.6 um. The same equation then gives a die of about 1,187 x 198 um, and the top's first floorplan, snapped to its grids, is 1,188.0 x 197.9 um with a 49.95 um strip.
 
-Utilization is counted over cells, taps and macros in the core, and is held within 1.5 points of 52% at placement and after routing. The clock tree, hold repair and port buffers added 10% to the cell area of the first routed partition (52.6% placed, 54.6% routed), so the core is sized for the cell area plus half of that growth. The core is then 134.6 x 142.6 um and the partition 136.7 x 144.7 um. The die is fixed at RTL freeze.
+Utilization is counted over cells, taps and macros in the core, and is held within 1.5 points of 52% at placement and after routing. The clock tree, hold repair and port buffers added 10% to the cell area of the first routed partition (52.6% placed, 54.6% routed), so the core is sized for the cell area plus half of that growth. The core is then 134.6 x 142.6 um and the partition 136.7 x 144.7 um. At RTL freeze the die is fixed at 1,204.8 x 200.6 um (6.006:1), with channels of 10.15 um.
 
 Strip
 ~~~~~
@@ -508,7 +508,9 @@ Power
 
 The static IR limit of 3% per rail is split into 1.5% inside each partition and 1.5% at the top, because the two drops add. Each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_256x32`` 1 mW, and one partition's macros draw 4 x 3 + 1 = 13 mW.
 
-The top-level IR check loads each partition with its own power at its M6 supply pins: the 13 mW of its macros plus its measured logic and clock power. How the partition's load is given to the top-level analysis is settled at the first top-level power run.
+The top-level IR check loads each partition with the power of its own sign-off run at its M6 supply pins, 32.6 mW with its macros.
+
+The top's grid has rails on M1 and M2, M5 straps every 10.8 um, M6 straps every 5.4 um and M7 straps every 10.8 um that carry the supply pins. The last M6 pair lies just under the north core edge, over the ingress pins' buffers. With M5 straps every 21.6 um and M6 every 10.8 um, and no M6 strap over the top 10 um of the strip, the first whole top-level run read 2.6% of drop under the ingress buffers.
 
 Layers and cells
 ~~~~~~~~~~~~~~~~

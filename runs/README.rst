@@ -87,3 +87,39 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 
      - 
      - 24 chains, 165 to 382 flops
+   * - ``port-signoff-3``
+     - ``hqm_port``
+     - whole sign-off, PASS
+     - +113.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 53.5%, die 136.7 x 144.7 um
+   * - ``top-route-2``
+     - ``hqm``
+     - routed and streamed
+     - +18.5 (flow)
+     - 0
+     - +13.3 at FF (flow)
+     - 202 tracks, accepted
+     - 0
+     - 62,812 cells
+   * - ``top-signoff-1``
+     - ``hqm``
+     - whole sign-off, stopped in DRC
+     - met
+     - 0
+     - met
+     - 
+     - 
+     - IR drop 2.64%, missed
+   * - ``top-route-3``
+     - ``hqm``
+     - routed and streamed
+     - +24.8 (flow)
+     - 0
+     - +12.8 at FF (flow)
+     - 233 tracks, accepted
+     - 0
+     - 57,367 cells, 71.1%
