@@ -125,10 +125,10 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 57,367 cells, 71.1%
    * - ``top-signoff-2``
      - ``hqm``
-     - whole sign-off, stopped in DRC and IR
+     - whole sign-off, all but record
      - +25.7
      - 0
      - +12.8
      - 
-     - 
-     - flat timing passed, IR not judged
+     - 0
+     - IR drop 0.92%, flat timing passed
