@@ -66,3 +66,9 @@ max = 2.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 1,204.848 x 200.61 um, a 6:1 die holding the eight
+# partitions in one row under the crossbar strip.
+[[goal]]
+figure = "die_area_um2"
+max = 241800

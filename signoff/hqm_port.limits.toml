@@ -30,3 +30,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.0
+
+# Outline at RTL freeze: 136.728 x 144.72 um, the core holding the cells and
+# the five macros at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 19800
