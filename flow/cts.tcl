@@ -1,5 +1,6 @@
 source flow/port/config.tcl
 source flow/stage.tcl
+source flow/scan_order.tcl
 set start [clock seconds]
 
 # READ
@@ -131,6 +132,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
+
+# SCAN CHAIN ORDER
+order_scan_chains $block $results/scan_chains_cts.txt
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # scan_en is freed for the repair so that the shift paths get hold repair,

@@ -40,9 +40,9 @@ PORT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PORT_MACRO_LEFS := $(PORT_PLATFORM)/lef/fakeram_256x128.lef $(PORT_PLATFORM)/lef/fakeram7_256x32.lef
 PYTHON ?= python3
 
-STAMP_FILES_cts-port = $(PORT)/place.odb flow/cts.tcl $(PORT_STAGE_FILES)
+STAMP_FILES_cts-port = $(PORT)/place.odb flow/cts.tcl flow/scan_order.tcl $(PORT_STAGE_FILES)
 STAMP_WORDS_cts-port = $(PNR) flow/cts.tcl $(PNR_VERSION)
-$(PORT)/cts.odb: build/stamps/cts-port.sum $(PORT)/place.odb
+$(PORT)/cts.odb $(PORT)/scan_chains_cts.txt &: build/stamps/cts-port.sum $(PORT)/place.odb
 	$(PNR) flow/cts.tcl > $(PORT)/cts.log 2>&1 || { tail -30 $(PORT)/cts.log; exit 1; }
 	head -2 $(PORT)/cts_timing.rpt
 

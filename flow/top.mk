@@ -44,9 +44,9 @@ cts-top: $(TOP)/cts.odb
 PORT_FAST_LIB := $(PORT)/views/hqm_port_fast.lib
 TOP_STAGE_FILES := flow/stage.tcl $(TOP_LAYOUT_SETTINGS) constraints/hqm.func.sdc $(PORT_SLOW_LIB) $(PORT_FAST_LIB)
 
-STAMP_FILES_cts-top = $(TOP)/place.odb flow/top_cts.tcl $(TOP_STAGE_FILES)
+STAMP_FILES_cts-top = $(TOP)/place.odb flow/top_cts.tcl flow/scan_order.tcl $(TOP_STAGE_FILES)
 STAMP_WORDS_cts-top = $(PNR) flow/top_cts.tcl $(PNR_VERSION)
-$(TOP)/cts.odb: build/stamps/cts-top.sum $(TOP)/place.odb $(PORT_FAST_LIB)
+$(TOP)/cts.odb $(TOP)/scan_chains_cts.txt &: build/stamps/cts-top.sum $(TOP)/place.odb $(PORT_FAST_LIB)
 	$(PNR) flow/top_cts.tcl > $(TOP)/cts.log 2>&1 || { tail -30 $(TOP)/cts.log; exit 1; }
 	head -2 $(TOP)/reports/cts_timing.rpt
 

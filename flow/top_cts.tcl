@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] top config.tcl]
 source [file join [file dirname [info script]] top procs.tcl]
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 set_thread_count $thread_count
 set results $results_dir
 set start [clock seconds]
@@ -174,6 +175,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
+
+# SCAN CHAIN ORDER
+order_scan_chains $block $results_dir/scan_chains_cts.txt
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # scan_en is freed for the hold repair only, so that the shift paths get it,

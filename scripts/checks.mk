@@ -17,15 +17,15 @@ CHECKS_PORT_LEF ?= $(PORT)/views/hqm_port.lef
 .PHONY: scan-sim-port scan-sim-top targets-port targets-top
 
 # SCAN SHIFT
-# The partition's chains are held to the order that stitching wrote, and the top's too once its flow writes
-# one. Inside the top each partition passes its scan inputs straight through.
-scan-sim-port: $(CHECKS_PORT_NETLIST) $(PORT)/scan_chains.txt
-	python3 scripts/scan_shift_sim.py --netlist $(CHECKS_PORT_NETLIST) --chains $(PORT)/scan_chains.txt \
+# The partition's chains are held to the order that its clock tree stage wrote. The top's are traced in the
+# netlist, and inside the top each partition passes its scan inputs straight through.
+scan-sim-port: $(CHECKS_PORT_NETLIST) $(PORT)/scan_chains_cts.txt
+	python3 scripts/scan_shift_sim.py --netlist $(CHECKS_PORT_NETLIST) --chains $(PORT)/scan_chains_cts.txt \
 		--work $(CHECKS)/scan_sim_port
 
 scan-sim-top: $(CHECKS_TOP_NETLIST) $(CHECKS_PORT_NETLIST)
 	python3 scripts/scan_shift_sim.py --netlist $(CHECKS_TOP_NETLIST) --block $(CHECKS_PORT_NETLIST) \
-		$(addprefix --chains ,$(wildcard $(TOP)/scan_chains.txt)) --work $(CHECKS)/scan_sim_top
+		--work $(CHECKS)/scan_sim_top
 
 # TARGETS
 # The flow's timing report is not a prerequisite: without it the clock targets fail and say so.
