@@ -181,24 +181,17 @@ order_scan_chains $block $results_dir/scan_chains_cts.txt
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# scan_en is freed for the hold repair only, so that the shift paths get it,
-# and held at 0 again for the reports. Freed during the setup repair, its
-# functional budget from the north edge to every flop of the die asked for
-# 33,000 resized cells and 900 buffers.
+# Setup only. Hold is repaired once, on the global routes: the routed clock
+# nets arrive 55 to 80 ps later at FF than the placement estimate has them,
+# unevenly over the die and not at all on the short axi_clk tree. A hold
+# repair here added 3,300 buffers and the global routes then needed 5,000
+# more, against 6,000 in all with hold repaired on the global routes alone.
+# scan_en is held at 0 during the setup repair: freed, its functional
+# budget from the north edge to every flop of the die asked for 33,000
+# resized cells and 900 buffers.
 set setup_margin_tree 20
-set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin_tree
 unset_case_analysis [get_ports scan_en]
-
-# Each ingress input reaches four word registers, clocked behind their
-# gates up to 70 ps after the mean arrival that the input budget counts
-# from, so every one needs about 100 ps of hold delay at the slow corner.
-# The kit's delay cells are freed for this repair alone: plain buffers took
-# 9,400 cells, ran into the repair's cap and cost 170 ps of setup.
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 
 # Slew and load are repaired here only, with a margin for the detours of
 # the routes, since a second repair on the global routes costs the lanes

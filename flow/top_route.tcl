@@ -60,13 +60,16 @@ report_strip_cuts $block $reports/route_strip_cuts.rpt [ord::dbu_to_microns $par
 puts "global route done after [expr {[clock seconds] - $start}] s"
 
 # TIMING REPAIR
-# Setup and hold again on the global routes, with scan_en freed for the
-# hold repair and the delay cells allowed for it as after the tree, and the
-# routes of the changed nets redone. Design rules were repaired after the tree: a second
+# Setup again and hold for the first time on the global routes, with
+# scan_en freed for the hold repair, and the routes of the changed nets
+# redone. Each ingress input reaches four word registers, clocked behind
+# their gates up to 70 ps after the mean arrival that the input budget
+# counts from. The kit's delay cells are freed for the hold repair: plain
+# buffers took 9,400 cells, ran into the repair's cap and cost 170 ps of
+# setup. Design rules were repaired after the tree: a second
 # pass here sharpened the edges of 13,000 nets near the partitions with
 # 24,500 buffers and cost the lanes 500 ps.
 set route_setup_margin 10
-set hold_margin 15
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin

@@ -142,7 +142,11 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # TIMING REPAIR
 set setup_margin 20
-set hold_margin 15
+# Endpoints that the tree stage left within 10 ps of its margin lost at most
+# 8.7 ps of hold at FF (3.9 ps at the 99th percentile) from the placement
+# estimate to the extracted routes of port-signoff-3's layout, and sign-off
+# read 0.2 ps under the flow there.
+set hold_margin 10
 # eg_ready comes from a top port through one port buffer, and the first top
 # missed hold on it by 9.6 ps at FF, so its hold is repaired against an arrival
 # this much earlier than its budget.

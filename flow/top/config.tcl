@@ -98,3 +98,8 @@ set setup_margin 80              ;# ps kept for the clock tree and the routes
 set scan_chain_max 400
 set scan_band 4.0                ;# width of the serpentine's columns
 set top_scan_chains 24
+
+# TIMING REPAIR
+# Hold is repaired to this margin on the global routes, as in the partition,
+# and to the routed repair's own margin on the extracted routes.
+set hold_margin 10
