@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The ``rb_*`` pins of ``u_port7`` are about 1,000 um from the root, so the 60% outside budget of the partition's ``rb_*`` ports cannot be met.
      - major
      - The register bus is registered once per slice along the strip.
-     - Flat timing across the hierarchy, and the top's placed timing on the register bus. Planned, not yet run.
+     - Flat timing across the hierarchy (``make flat-timing``), which reports the register bus into and out of the partitions as groups of their own. It passed on the layouts of ``top-signoff-2``.
    * - R11
      - Four streams carry at most two headers a cycle, so a workload on all eight ports gives 4.0 cycles per header at every port.
      - minor
@@ -86,14 +86,19 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``axi_clk`` arrives 10 ps after ``clk``. A hold path from ``clk`` to ``axi_clk`` timed with 8 ps of uncertainty fails on silicon.
      - major
      - The arrivals may differ by at most 10 ps, a requirement on integration. The constraints add 10 ps to setup and hold uncertainty between the clocks (43 and 18 ps).
-     - Timing sign-off of the top in functional mode at SS and FF. Planned, not yet run.
+     - Timing sign-off of the top in functional mode at SS and FF, passed in ``top-signoff-2``.
    * - R16
      - The top's IR analysis loads the partitions evenly or not at all. Each level shows 1.5%, but the drop at a partition's M6 pins under its SRAMs is higher, and the sum passes 3%.
      - major
      - The top-level IR check loads each partition with its own power at its M6 supply pins: 4 x 3 mW + 1 mW of SRAMs plus its measured logic and clock power.
-     - Top-level IR. Planned, not yet run. The method is settled at the first top-level power run.
+     - Top-level IR sign-off, with each partition's power from its own sign-off run at its M6 pins (0.92% in ``top-signoff-2``).
    * - R17
      - Eight classes with headroom 32 hold 32 headers each and fill the port. A dequeue of class c lowers its count at once, but the freed cell is not yet visible to the allocator. A header of class c arriving in that cycle is below its headroom and finds no cell, so it is dropped.
      - critical
      - The class count that admission uses falls only when the freed cell is visible to the allocator.
      - Bench run admission (each class at its headroom and all cells used, then one dequeue), and the slot model's check of the same case.
+   * - R18
+     - Control mutant 100 of the AXI slave goes from ``WAIT_ACK`` straight to ``IDLE`` and skips ``SETTLE``, and the bench still passes.
+     - minor
+     - None, and the survivor stays listed. ``SETTLE`` holds the next access until the core side's reset level, acknowledge and busy are low, so that a request never takes the acknowledge of the last one. The register bus sees the request fall at the next ``clk`` edge and drops acknowledge and busy there, one edge before the slave's next ``axi_clk`` edge, so after an acknowledge ``SETTLE`` always finds the core side idle and the mutant only starts a waiting access one ``axi_clk`` cycle sooner. After an access ended by a core reset, the reset level stays high for at least 19 ``clk`` cycles and the mutant returns to ``SETTLE`` at once. A reset in that one cycle changes whether the waiting access has started, but both outcomes are allowed (SLVERR or a normal completion after a core reset, a write that lands or is dropped after an AXI reset). The interface sets no latency for a register access, so only a test that fixes the slave's latency to the cycle would kill the mutant, and that would test the implementation rather than the interface.
+     - Bench runs core_reset and axi_reset accept both outcomes. A probe that swept a core reset and an AXI reset over 44 ``clk`` offsets around a queued write behind a read of ``u_port7`` found only those allowed differences.
