@@ -103,3 +103,11 @@ $(PORT)/views/hqm_port.lef: build/stamps/views-port.sum $(PORT)/final.odb
 
 $(PORT)/views/hqm_port_%.lib: build/stamps/views-port.sum $(PORT)/final.odb $(PORT)/final.spef
 	VIEW=$* $(PNR) flow/views.tcl > $(PORT)/views_$*.log 2>&1 || { tail -30 $(PORT)/views_$*.log; exit 1; }
+
+# HOLD BUFFERS
+# The routed partition's hold buffers counted by what they delay.
+.PHONY: hold-classes-port
+hold-classes-port: $(PORT)/hold_classes.txt
+$(PORT)/hold_classes.txt: $(PORT)/final.odb flow/hold_classes.tcl
+	HOLD_DB=$< HOLD_REPORT=$@ $(PNR) flow/hold_classes.tcl > $(PORT)/hold_classes.log 2>&1 || { tail -20 $(PORT)/hold_classes.log; exit 1; }
+	cat $@

@@ -61,6 +61,21 @@ $(TOP)/route.odb: build/stamps/route-top.sum $(TOP)/cts.odb
 	cat $(TOP)/reports/route_congestion.rpt
 	head -2 $(TOP)/reports/route_timing.rpt
 
+# STRIP MAP
+# The routing stage's first global route, run again on the tree's database, with the strip's
+# horizontal use of M2, M4 and M6 drawn gcell by gcell and the edges over capacity marked.
+.PHONY: strip-map-top
+strip-map-top: $(TOP)/reports/strip_map.png
+
+STRIP_MAP_FILES := $(addprefix $(TOP)/reports/strip_map,_gcells.txt _overflow.rpt _summary.txt)
+$(STRIP_MAP_FILES) &: $(TOP)/cts.odb flow/strip_map.tcl flow/stage.tcl $(TOP_LAYOUT_SETTINGS)
+	$(PNR) flow/strip_map.tcl > $(TOP)/reports/strip_map.log 2>&1 || { tail -30 $(TOP)/reports/strip_map.log; exit 1; }
+	cat $(TOP)/reports/strip_map_summary.txt
+
+$(TOP)/reports/strip_map.png: $(STRIP_MAP_FILES) flow/strip_map.py flow/channel_map.py
+	$(PYTHON) flow/strip_map.py --gcells $(TOP)/reports/strip_map_gcells.txt \
+	  --overflow $(TOP)/reports/strip_map_overflow.rpt --png $@
+
 # ECO
 # Slew, load and hold repaired on the routed wires, with only new and resized cells moved
 # and only their nets routed again.
@@ -99,3 +114,11 @@ $(TOP)/final.png: $(TOP)/final.def $(PORT_ABSTRACT) flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP)/final_full.png \
 	  $(OPENROAD) -exit -no_splash flow/top_picture.tcl > $(TOP)/final_picture.log 2>&1 || { tail -20 $(TOP)/final_picture.log; exit 1; }
 	convert $(TOP)/final_full.png -resize 2400x $@
+
+# HOLD BUFFERS
+# The routed top's hold buffers counted by what they delay.
+.PHONY: hold-classes-top
+hold-classes-top: $(TOP)/reports/hold_classes.txt
+$(TOP)/reports/hold_classes.txt: $(TOP)/final.odb flow/hold_classes.tcl
+	HOLD_DB=$< HOLD_REPORT=$@ $(PNR) flow/hold_classes.tcl > $(TOP)/reports/hold_classes.log 2>&1 || { tail -20 $(TOP)/reports/hold_classes.log; exit 1; }
+	cat $@
