@@ -117,3 +117,4 @@ ci-model:
 
 -include model/model.mk
 -include tb/tb.mk
+-include eco/b0.mk
