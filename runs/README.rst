@@ -132,3 +132,30 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 
      - 0
      - IR drop 0.92%, flat timing passed
+   * - ``top-route-4``
+     - ``hqm``
+     - global route trials
+     - 
+     - 
+     - 
+     - 25 to 8,186 tracks, none under capacity in every placement
+     - 
+     - 
+   * - ``hold-1``
+     - both
+     - routed, hold buffers by class
+     - +122.1, +20.6 (flow)
+     - 0
+     - +11.9, +8.8 at FF (flow)
+     - 
+     - 0
+     - hold buffers 3,597 to 1,348 a partition, 13,220 to 6,125 at the top
+   * - ``release-1``
+     - both
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels
+     - +126.8, +16.9
+     - 0
+     - +11.2, +8.6
+     - 1,336 tracks, accepted
+     - 0
+     - 21,485 and 51,792 cells; IR drop 0.30% and 0.92%
