@@ -370,7 +370,7 @@ No port accepts a transfer while the logic behind it is in reset. The first head
 Scan
 ----
 
-Scan shift runs both clock ports at 100 MHz (10 ns). ASAP7 scan flops have no asynchronous reset, which is one reason both resets are synchronous. The flow swaps each flop for its scan twin after the floorplan and stitches the chains by location after global placement. A chain holds at most 400 flops and never mixes ``clk`` and ``axi_clk`` flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts.
+Scan shift runs both clock ports at 100 MHz (10 ns). ASAP7 scan flops have no asynchronous reset, which is one reason both resets are synchronous. The flow swaps each flop for its scan twin after the floorplan, stitches the chains by location after global placement, and reorders each chain by clock leaf once the tree stands (see "Hold" under "Budgets"). A chain holds at most 400 flops and never mixes ``clk`` and ``axi_clk`` flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts.
 
 .. list-table:: Chain counts
    :header-rows: 1
@@ -451,6 +451,8 @@ Strip
 
 Over the partitions the top has only M7, which runs north to south, so the lanes and the register bus run east and west in the strip on M4 and M6. M2 is left to the cells. At pitches of 48 nm (M4) and 64 nm (M6) the strip offers 20.8 + 15.6 = 36.4 tracks per um, 1,820 tracks in 50 um, of which about 1,370 remain after the power grid. A cut beside the centre carries four lanes of 278 bits (1,112 nets), the register bus both ways (about 90), and the requests, tap selects and credits (about 50), about 1,250 nets in all, which would fill 34 um at full track use. The margin over the usable tracks is only about 10%. The strip is therefore checked at the top's first global route before anything else, and the floorplan refuses a strip under 45 um.
 
+Global routing holds back a quarter of every layer's tracks (the adjustment 0.25 on M2 to M7), the kit's usual share for pin access, via landing and the detailed router's own losses. The top keeps that figure on every layer, since the strip's M4 also carries the partitions' north pins and the losses of each layer have not been measured apart. At that capacity the strip's south band overflows above the end channels and the centre (``top-route-4``): every lane runs into the end taps there, and the register-bus stage of ``u_port4`` sits on the busiest cut. The detailed router closes the overflow, and the finding stays open.
+
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 
@@ -502,6 +504,33 @@ Each level's tree is held to two figures, which our own scripts read from the fl
 
 - Skew, the spread of clock arrival over the registers and macros with the late derate against the early one, at most 10% of the period (111 ps). A partition's clock pin counts with the partition's own insertion delay from its timing view. Clock-gate pins are not counted, because a gate stands ahead of its registers by design. Sign-off holds the port registers to a tighter spread of their own.
 - Insertion delay, the latest arrival at a register or macro from the level's clock port. Each level's own tree is at most 30% of the period (333 ps), where 5% OCV on it costs no more than the 33 ps setup uncertainty. The top's registers are clocked with the partitions' registers, so the top's figure holds both trees and is at most 667 ps.
+
+Hold
+~~~~
+
+Hold is checked at FF in both modes. The flow repairs it with ``scan_en`` free, so that the shift paths are repaired with the functional ones.
+
+Chains are stitched by location before the tree exists, so most links first joined flops on different leaf buffers. A hold check between two leaves carries the on-chip variation of both branches below their common buffer, and in the partition of ``port-signoff-3`` the 4,710 links between leaves took 2,410 of its 3,597 hold buffers. Once the tree stands, the clock tree stage keeps each chain's flops and both of its ends and reorders the rest leaf by leaf, nearest flop first. The partition then has 505 links between leaves and the top 430, and the chain lengths are unchanged.
+
+The hold margin of the flow's repair comes from these measured differences:
+
+.. list-table:: Hold margin
+   :header-rows: 1
+
+   * - Difference at FF
+     - Measured
+     - Layout
+   * - Tree-stage estimate against extracted routes, at endpoints within 10 ps of the margin
+     - 8.7 ps at most, 3.9 ps at the 99th percentile
+     - partition of ``port-signoff-3``
+   * - Flow's last report against sign-off
+     - 0.2 ps (partition), 0 ps (top)
+     - ``port-signoff-3``, ``top-signoff-2``
+   * - Partition alone against flat timing
+     - 0 ps (12.3 ps in both)
+     - ``top-signoff-2``
+
+The partition repairs hold to 10 ps after the tree and again on the global routes, which covers the largest loss. At the top the routed clock nets arrive 55 to 80 ps later at FF than the placement estimate has them, unevenly over the die and not at all on the short ``axi_clk`` tree, so the top repairs hold once, on the global routes, to 10 ps, and again on the extracted routes to 5 ps. B0 takes no reserve from this margin, because its ECO repairs the hold of the paths that it changes on the routed database.
 
 Power
 ~~~~~
@@ -639,7 +668,9 @@ The models' writer had to decide these points:
 ECO for B0
 ----------
 
-A0 ships as described above. For B0 the ingress-pipe team asked that an enqueue which has lost two bank conflicts in a row wins the next one. The change adds a two-bit loss counter and a flag to ``hqm_bank_ctrl``, about 40 gates and 3 flops. The counter counts the slots in a row in which a waiting enqueue lost a conflict and clears when the enqueue goes, and the flag marks the enqueue that wins the next conflict. Its terms enter the dequeue and enqueue go signals and the enqueue's bank select, which also drive the macro enables, and nothing outside ``hqm_bank_ctrl`` changes. When the enqueue wins, it takes the dequeue's bank and the dequeue waits one slot. In B0 an enqueue therefore waits at most two slots for a bank conflict, and the testbench of B0 must check that bound.
+A0 ships as described above. For B0 the ingress-pipe team asked that an enqueue which has lost two bank conflicts in a row wins the next one. The change adds a two-bit loss count to ``hqm_bank_ctrl``, whose value two is the flag that the enqueue wins the next conflict. A separate flag flop would hold the same fact as the count's upper bit, and synthesis removes one of the two, so B0 adds 2 flops and about 15 gates (``hqm_bank_ctrl`` alone synthesizes to 176 cells in A0 and 193 in B0). Its terms enter the dequeue's go signal, and through it the enqueue's go signal, the enqueue's bank select and the macro enables. Nothing outside ``hqm_bank_ctrl`` changes.
+
+The loss count is set to zero by the partition's reset and changes only at slot edges. A slot is a bank conflict when, in its second cycle, the dequeue requests a header, an admitted header waits for its cell, and only the dequeue's bank has a free cell. At a conflict with a count below two, the dequeue runs, the enqueue waits, and the count rises by one. At a conflict with a count of two, the enqueue takes its cell from the dequeue's bank and is written in that slot. The dequeue then reads neither the header banks nor the descriptor, leaves its class's head and count unchanged, reserves no egress words, and runs in the next slot. At every other slot edge the count returns to zero, whether the enqueue went, no header waited, or the dequeue did not request. A waiting header therefore loses at most two conflicts in a row and is written at the latest two slots after its first chance. The dequeue waits at most one slot at a time, so under sustained conflicts it runs in two slots of every three. The count is not visible at the ports or in the registers, and the testbench of B0 must check the bound of two slots.
 
 - Macros, pins, outline, clock tree and power grid stay frozen, and at most 150 existing cells per partition move.
 - The new flops join existing clock leaves and scan chains.
