@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With every skid buffer at the centre, the cut beside the centre carried 1,500 to 1,900 wires against about 1,370 usable M4 and M6 tracks in a 50 um strip.
      - major
      - Each skid buffer and lane launch sit under their own pin group, only valid and port go to the allocator, and each lane crosses any cut once.
-     - Top global route with no overflow in the strip, congestion map in the run record. The first global route of the placed top (run top-place-1) leaves 317 tracks of overflow, at most 4 on any gcell edge, with the busiest strip cut at 68% of M4. Not yet closed.
+     - Top global route with no overflow in the strip, congestion map in the run record. Not closed: the cut beside the centre has room, but the strip's south band overflows above the end channels, where every lane runs into the end taps, and at the register-bus stage of ``u_port4``. The overflow moves between 25 and 8,186 tracks with small changes of placement, 1,336 in ``release-1`` (``top-route-4``), and the detailed router closes it.
    * - R9
      - With a mid-lane stage the top's pipeline holds about 7,800 flops, nearly half of the 16,000-cell estimate, while one stage reaches the far tap in about 600 ps.
      - major
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The ``rb_*`` pins of ``u_port7`` are about 1,000 um from the root, so the 60% outside budget of the partition's ``rb_*`` ports cannot be met.
      - major
      - The register bus is registered once per slice along the strip.
-     - Flat timing across the hierarchy (``make flat-timing``), which reports the register bus into and out of the partitions as groups of their own. It passed on the layouts of ``top-signoff-2``.
+     - Flat timing across the hierarchy (``make flat-timing``), which reports the register bus into and out of the partitions as groups of their own. It passed on the layouts of ``top-signoff-2`` and ``release-1``.
    * - R11
      - Four streams carry at most two headers a cycle, so a workload on all eight ports gives 4.0 cycles per header at every port.
      - minor
@@ -86,12 +86,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``axi_clk`` arrives 10 ps after ``clk``. A hold path from ``clk`` to ``axi_clk`` timed with 8 ps of uncertainty fails on silicon.
      - major
      - The arrivals may differ by at most 10 ps, a requirement on integration. The constraints add 10 ps to setup and hold uncertainty between the clocks (43 and 18 ps).
-     - Timing sign-off of the top in functional mode at SS and FF, passed in ``top-signoff-2``.
+     - Timing sign-off of the top in functional mode at SS and FF, passed in ``top-signoff-2`` and ``release-1``.
    * - R16
      - The top's IR analysis loads the partitions evenly or not at all. Each level shows 1.5%, but the drop at a partition's M6 pins under its SRAMs is higher, and the sum passes 3%.
      - major
      - The top-level IR check loads each partition with its own power at its M6 supply pins: 4 x 3 mW + 1 mW of SRAMs plus its measured logic and clock power.
-     - Top-level IR sign-off, with each partition's power from its own sign-off run at its M6 pins (0.92% in ``top-signoff-2``).
+     - Top-level IR sign-off, with each partition's power from its own sign-off run at its M6 pins (0.92% in ``top-signoff-2`` and in ``release-1``).
    * - R17
      - Eight classes with headroom 32 hold 32 headers each and fill the port. A dequeue of class c lowers its count at once, but the freed cell is not yet visible to the allocator. A header of class c arriving in that cycle is below its headroom and finds no cell, so it is dropped.
      - critical
