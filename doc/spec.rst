@@ -620,6 +620,8 @@ The free list grants any free cell, so every allocation order is covered, and th
 
 The slot model (``model/hqm_slot.m``) takes one rule per clock edge and holds the partition's registers: the slot phase, an input FIFO of two headers, the admission decision and counts, head, tail, count and tail metadata per class, the descriptor and header macros, the free bitmap with its next-free registers, the running dequeue and enqueue, the registers at the macro pins, and the egress room. Its timing is that of `The slot`_ to `Admission`_ above. It runs from reset in three configurations: R = 2 and W = 4 on both classes (no shared pool, the review case), R = 1 and W = 0 on class 0 with R = 0 and W = 3 on class 1 (watermark below headroom), and the reset values.
 
+The B0 slot model is the same file with its constant ``B0`` set, and ``make`` derives it as ``hqm_slot_b0``. It holds the loss count of ``hqm_bank_ctrl`` and applies the rule of `ECO for B0`_ at every slot edge. A header meets a third conflict in a row only when the dequeue's bank has at least four cells, the three read in those slots and a free one. At three cells per bank the rule is never used. The B0 model therefore has four cells in bank 0 and one in bank 1, and runs from the review configuration alone, which at five cells gives R = 2 and W = 5 on both classes and a shared pool of one cell.
+
 Both models check:
 
 - ownership: a cell is free exactly when the checker holds it free, granted only when free, enqueued only when granted, dequeued only from its class, and freed only while leaving;
@@ -628,6 +630,8 @@ Both models check:
 - deadlock: from any state, a state with all queues empty, all cells free and nothing in flight can be reached.
 
 The slot model also checks that no header is dropped while its class is below its headroom, that an admitted header waits only for a bank conflict, that the enqueue and dequeue of one slot never use one bank, and that the admission count equals the queued headers plus the one being read plus the one waiting. Covers show that each bypass and the conflict, drop and review cases are reached.
+
+The B0 model also checks that a waiting header loses at most two conflicts in a row, that the enqueue wins only after losing exactly two, and that a dequeue that is due waits at most one slot at a time. Its covers show a won conflict, also one right after a read of the same class, whose next read then takes its head from the table instead of the descriptor register. The counters behind these checks stay at zero in A0, so the A0 model explores the same states as before.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -640,20 +644,28 @@ The slot model also checks that no header is dropped while its class is below it
    * - queue
      - 1,536,019
      - 7,026,266
-     - 79 s
+     - 74 to 79 s
      - about 240 MB
-   * - slot
+   * - slot, A0
      - 864,650
      - 2,762,478
-     - 49 to 53 s
+     - 49 to 62 s
      - about 60 MB
+   * - slot, B0
+     - 3,221,972
+     - 9,937,786
+     - 194 to 222 s
+     - about 250 MB
 
-``make model-mutants`` edits copies of the models and expects a counterexample from each. All seven are caught: a repeated class taking its head from the table, the head after a last-header dequeue taken from the descriptor, the admission count falling at the dequeue select, an enqueue bank chosen without regard to the dequeue, and, in the queue model, the count falling when the dequeue starts, the store taking a later message first, and a single header read with its descriptor. Each counterexample is kept as a directed test case in ``tests/cases/``. A further case came from a run of the slot model at three cells per bank with one class and one tag value (88,110 states, 2 s, not part of ``make model``), the only size at which an enqueue loses two conflicts in a row.
+The B0 figures come from three runs of the derived model, two of them in ``make model``. The longer times were taken while other jobs shared the machine. About half of each B0 run is the liveness proof that follows the search.
+
+``make model-mutants`` edits copies of the models and expects a counterexample from each. All nine are caught: a repeated class taking its head from the table, the head after a last-header dequeue taken from the descriptor, the admission count falling at the dequeue select, an enqueue bank chosen without regard to the dequeue, in the B0 slot model an enqueue that never wins (a header loses three conflicts) and a loss count cleared only at a win (a later header wins after one loss), and, in the queue model, the count falling when the dequeue starts, the store taking a later message first, and a single header read with its descriptor. Each A0 counterexample is kept as a directed test case in ``tests/cases/``. The two B0 counterexamples are tests of the reference model at slot level (``model/test_hqm_model.py``) and have no directed testbench case yet. A further case came from a run of the slot model at three cells per bank with one class and one tag value (88,110 states, 2 s, not part of ``make model``), the smallest size at which an enqueue loses two conflicts in a row.
 
 The models leave out:
 
 - headroom and watermark writes while traffic runs, the register bus and the counters;
-- the B0 rule, since both models are A0;
+- the B0 rule in the queue model, which has no slots;
+- in the B0 model, the second and third configurations, a conflict in bank 1, and a bank 1 of more than one cell;
 - the crossbar, the credits and the input FIFO depth (a header arrives whole, at most one a slot), and the egress FIFO holds two headers instead of three;
 - more than two classes, the mapping of classes at or above ``NUM_CLASSES``, and resets;
 - separate header words, so a mix of word 0 of one header with word 1 of another is seen only through the word check at the read.

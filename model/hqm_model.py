@@ -3,12 +3,15 @@
 from collections import deque
 from dataclasses import dataclass
 from pathlib import Path
+import heapq
 import re
 
 NUM_PORTS = 8
 NUM_STREAMS = 4
 CELLS = 256
+BANK_CELLS = CELLS // 2
 COUNTER_MASK = 0xFFFFFFFF
+REVISIONS = ("a0", "b0")
 
 OKAY = 0
 SLVERR = 2
@@ -55,11 +58,23 @@ class Header:
     length: int
 
 
-class Port:
-    """One partition: cells, class queues, admission and counters."""
+def bank_of(cell):
+    return cell // BANK_CELLS
 
-    def __init__(self, num_classes):
+
+class Port:
+    """One partition: cells, class queues, admission and counters.
+
+    enqueue() and dequeue() work at header level and leave the banks out.
+    offer() and slot() step the partition slot by slot, with the cells of
+    both banks and the bank-conflict rule of the revision.
+    """
+
+    def __init__(self, num_classes, revision="a0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}")
         self.num_classes = num_classes
+        self.revision = revision
         self.headroom = [0] * num_classes
         self.watermark = [256] * num_classes
         self.queues = [deque() for _ in range(num_classes)]
@@ -67,18 +82,31 @@ class Port:
         self.dequeued = [0] * num_classes
         self.dropped = [0] * num_classes
 
+        # SLOT STATE
+        self.slot_number = 0
+        self.free = [list(range(bank * BANK_CELLS, (bank + 1) * BANK_CELLS)) for bank in (0, 1)]
+        self.stored_cells = [deque() for _ in range(num_classes)]
+        self.releasing = deque()                # (slot of the read, cell, queue class)
+        self.not_free = [0] * num_classes       # read, cell not yet free for admission
+        self.waiting = None                     # admitted header without a cell
+        self.loss_count = 0
+        self.waited = 0
+        self.enqueue_waits = []                 # slots waited by each header given a cell
+        self.dequeue_held = 0
+        self.dequeue_holds = []                 # slots in a row that a due dequeue waited
+
     def queue_class(self, cls):
         return min(cls, self.num_classes - 1)
 
     def count(self, qclass):
-        return len(self.queues[qclass])
+        return len(self.queues[qclass]) + self.not_free[qclass]
 
     def cells_used(self):
-        return sum(len(queue) for queue in self.queues)
+        return sum(self.count(qclass) for qclass in range(self.num_classes))
 
     def shared_use(self):
-        return sum(max(0, len(queue) - reserve)
-                   for queue, reserve in zip(self.queues, self.headroom))
+        return sum(max(0, self.count(qclass) - reserve)
+                   for qclass, reserve in enumerate(self.headroom))
 
     def shared_pool(self):
         return CELLS - sum(self.headroom)
@@ -112,6 +140,79 @@ class Port:
                 self.dequeued[qclass] = (self.dequeued[qclass] + 1) & COUNTER_MASK
                 return self.queues[qclass].popleft()
         return None
+
+    # SLOT LEVEL
+
+    def offer(self, header):
+        """Admission of the header at the head of the input FIFO, one at a time."""
+        if self.waiting is not None:
+            raise RuntimeError("an admitted header is still waiting for its cell")
+        admitted = self.enqueue(header)
+        if admitted:
+            self.waiting = header
+        return admitted
+
+    def slot(self, egress_room=True):
+        """One slot: dequeue select, bank choice and enqueue. Returns the header read."""
+        number = self.slot_number
+        self.slot_number += 1
+
+        # strict priority select over the stored headers
+        selected = None
+        if egress_room:
+            for qclass in reversed(range(self.num_classes)):
+                if self.stored_cells[qclass]:
+                    selected = qclass
+                    break
+
+        # bank conflict
+        conflict = False
+        if selected is not None and self.waiting is not None:
+            deq_bank = bank_of(self.stored_cells[selected][0])
+            conflict = bool(self.free[deq_bank]) and not self.free[1 - deq_bank]
+        enq_wins = self.revision == "b0" and conflict and self.loss_count == 2
+        deq_go = selected is not None and not enq_wins
+        self.loss_count = self.loss_count + 1 if conflict and deq_go else 0
+
+        if selected is not None and not deq_go:
+            self.dequeue_held += 1
+        elif self.dequeue_held:
+            self.dequeue_holds.append(self.dequeue_held)
+            self.dequeue_held = 0
+
+        # bank choice
+        if deq_go:
+            enq_bank = 1 - bank_of(self.stored_cells[selected][0])
+        else:
+            enq_bank = 0 if self.free[0] else 1
+        enq_go = self.waiting is not None and bool(self.free[enq_bank])
+
+        header = None
+        if deq_go:
+            cell = self.stored_cells[selected].popleft()
+            header = self.queues[selected].popleft()
+            self.dequeued[selected] = (self.dequeued[selected] + 1) & COUNTER_MASK
+            self.releasing.append((number, cell, selected))
+            self.not_free[selected] += 1
+
+        if enq_go:
+            cell = heapq.heappop(self.free[enq_bank])
+            qclass = self.queue_class(self.waiting.cls)
+            self.stored_cells[qclass].append(cell)
+            self.waiting = None
+            self.enqueue_waits.append(self.waited)
+            self.waited = 0
+        elif self.waiting is not None:
+            assert conflict, "an admitted header waits only for a bank conflict"
+            self.waited += 1
+
+        # The cell read in the slot before reaches the next-free registers at this edge,
+        # and only then leaves the admission count.
+        while self.releasing and self.releasing[0][0] < number:
+            _, cell, qclass = self.releasing.popleft()
+            heapq.heappush(self.free[bank_of(cell)], cell)
+            self.not_free[qclass] -= 1
+        return header
 
     def class_cfg(self, qclass):
         return self.headroom[qclass] | (self.watermark[qclass] << 16)
@@ -177,14 +278,17 @@ class Port:
 class Hqm:
     """The whole block at header level: eight ports and the top registers."""
 
-    def __init__(self, num_classes=None):
+    def __init__(self, num_classes=None, revision="a0"):
         self.num_classes = num_classes or package_num_classes()
         if not 1 <= self.num_classes <= 8:
             raise ValueError("NUM_CLASSES must be 1 to 8")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}")
+        self.revision = revision
         self.core_reset()
 
     def core_reset(self):
-        self.ports = [Port(self.num_classes) for _ in range(NUM_PORTS)]
+        self.ports = [Port(self.num_classes, self.revision) for _ in range(NUM_PORTS)]
         self.ingress_headers = [0] * NUM_STREAMS
 
     def take(self, header):

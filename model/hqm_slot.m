@@ -2,12 +2,13 @@
 
 const
   CLASSES: 2;
-  BANK_CELLS: 2;
+  BANK0_CELLS: 2;          -- bank 1 holds the rest
   CELLS: 4;
   TAGS: 2;                 -- two tag values find any swap of two headers
   FIFO_HEADERS: 2;
   EGRESS_HEADERS: 2;
   CONFIGS: 3;
+  B0: false;               -- an enqueue that lost two conflicts in a row wins the next
 
 type
   class_t: 0..CLASSES - 1;
@@ -99,16 +100,21 @@ var
   -- EGRESS
   egress_count: egress_count_t;
 
+  -- BANK CONTROL
+  loss_count: 0..3;        -- conflicts lost in a row by the waiting header, B0 only
+
   -- CHECKER
   owner: array [cell_t] of owner_t;
   expected: array [class_t] of array [cell_t] of tag_t;
   expected_count: array [class_t] of count_t;
+  enq_waits: 0..3;         -- slot edges in a row at which the admitted header waited
+  deq_waits: 0..2;         -- slot edges in a row at which a due dequeue did not run
 
 -- HELPERS
 
 function bank_of(cell: cell_t): bank_t;
 begin
-  return cell / BANK_CELLS;
+  return (cell < BANK0_CELLS ? 0 : 1);
 end;
 
 function first_free(map: array [cell_t] of boolean; b: bank_t): next_free_t;
@@ -308,6 +314,9 @@ var
   sel_cell: cell_t;
   sel_single: boolean;
   sel_meta: tag_t;
+  requested: boolean;
+  conflict: boolean;
+  enq_wins: boolean;
   enq_go: boolean;
   enq_bank: bank_t;
   c: class_t;
@@ -354,7 +363,28 @@ begin
       "dequeue of a cell that its class does not hold";
   endif;
 
-  -- bank choice, the dequeue wins a conflict
+  -- bank conflict, won by the dequeue unless B0 lets the enqueue win
+  requested := sel_valid;
+  conflict := false;
+  if pending.valid & sel_valid then
+    conflict := next_free[bank_of(sel_cell)].valid & !next_free[1 - bank_of(sel_cell)].valid;
+  endif;
+  enq_wins := B0 & conflict & loss_count = 2;
+
+  -- The B0 covers hold trivially in A0, which has no such case.
+  cover "enqueue wins after losing two conflicts" !B0 | enq_wins;
+  cover "dequeue waits right after a read of its class"
+    !B0 | (enq_wins & deq.valid & deq.cls = sel_cls);
+
+  if enq_wins then
+    sel_valid := false;
+    undefine sel_cls;
+    undefine sel_cell;
+    undefine sel_meta;
+    sel_single := false;
+  endif;
+
+  -- bank choice
   enq_go := false;
   undefine enq_bank;
   if pending.valid then
@@ -393,6 +423,29 @@ begin
     if new_enq.link then
       new_enq.link_cell := tail[c];
       new_enq.link_meta := tail_meta[c];
+    endif;
+  endif;
+
+  -- loss count and its checkers
+  if B0 then
+    if enq_wins then
+      assert enq_waits = 2 "enqueue won before losing two conflicts in a row";
+    endif;
+    if conflict & !enq_wins then
+      loss_count := loss_count + 1;
+    else
+      loss_count := 0;
+    endif;
+
+    if pending.valid & !enq_go then
+      enq_waits := enq_waits + 1;
+    else
+      enq_waits := 0;
+    endif;
+    if requested & !sel_valid then
+      deq_waits := deq_waits + 1;
+    else
+      deq_waits := 0;
     endif;
   endif;
 
@@ -550,11 +603,11 @@ ruleset config: config_t do
   startstate "reset"
   begin
     if config = 0 then
-      -- every cell reserved, no shared pool
-      headroom[0] := 2;
-      headroom[1] := 2;
-      watermark[0] := 4;
-      watermark[1] := 4;
+      -- cells split evenly between the classes, the review case
+      for c: class_t do
+        headroom[c] := CELLS / CLASSES;
+        watermark[c] := CELLS;
+      endfor;
     elsif config = 1 then
       -- watermark below headroom on class 0
       headroom[0] := 1;
@@ -605,6 +658,10 @@ ruleset config: config_t do
     undefine desc;
     undefine bank;
     egress_count := 0;
+
+    loss_count := 0;
+    enq_waits := 0;
+    deq_waits := 0;
   end;
 end;
 
@@ -672,6 +729,12 @@ invariant "admission count covers held cells and cells not yet free"
 
 invariant "class lists in order with their data"
   lists_hold();
+
+invariant "a waiting header loses at most two conflicts in a row"
+  enq_waits <= 2;
+
+invariant "a due dequeue waits at most one slot"
+  deq_waits <= 1;
 
 liveness "stored headers drain"
   forall c: class_t do stored[c] = 0 endforall & fifo_count = 0;

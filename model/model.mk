@@ -3,7 +3,7 @@
 MODEL_DIR := build/model
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
-MODELS := hqm_queue hqm_slot
+MODELS := hqm_queue hqm_slot hqm_slot_b0
 
 .PHONY: model model-mutants
 
@@ -11,7 +11,21 @@ $(MODEL_DIR)/%.c: model/%.m
 	@mkdir -p $(@D)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/mutants/%.m
+
+# B0 SLOT MODEL
+# Bank 0 gets four cells, the fewest at which a header meets a third conflict in a row,
+# and bank 1 one cell. The review configuration alone keeps the run within the limit.
+MODEL_B0_SED := -e 's/^  B0: false;/  B0: true;/' -e 's/^  BANK0_CELLS: 2;/  BANK0_CELLS: 4;/' \
+  -e 's/^  CELLS: 4;/  CELLS: 5;/' -e 's/^  CONFIGS: 3;/  CONFIGS: 1;/'
+
+$(MODEL_DIR)/hqm_slot_b0.m: model/hqm_slot.m
+	@mkdir -p $(@D)
+	sed $(MODEL_B0_SED) $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "hqm_slot_b0: edit did not apply"; exit 1; }
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -41,7 +55,8 @@ model: $(MODELS:%=$(MODEL_DIR)/%.bin)
 # Each mutant removes one rule of the pipeline or the protocol from a copy
 # of its model. Every one must end in a counterexample.
 MODEL_MUTANTS := slot_no_forward slot_no_last_bypass slot_early_count \
-  slot_no_bank_rule queue_early_count queue_store_reorder queue_always_linked
+  slot_no_bank_rule slot_b0_never_wins slot_b0_count_kept \
+  queue_early_count queue_store_reorder queue_always_linked
 
 slot_no_forward_MODEL := hqm_slot
 slot_no_forward_SED := -e 's/sel_cell := next_head;/sel_cell := head[sel_cls];/'
@@ -57,6 +72,12 @@ slot_early_count_SED := -e 's/stored\[deq.cls\] := stored\[deq.cls\] - 1;//' \
 slot_no_bank_rule_MODEL := hqm_slot
 slot_no_bank_rule_SED := -e 's/enq_bank := 1 - bank_of(sel_cell);/enq_bank := bank_of(sel_cell);/'
 
+slot_b0_never_wins_MODEL := hqm_slot_b0
+slot_b0_never_wins_SED := -e 's/enq_wins := B0 & conflict & loss_count = 2;/enq_wins := false;/'
+
+slot_b0_count_kept_MODEL := hqm_slot_b0
+slot_b0_count_kept_SED := -e 's/^      loss_count := 0;/      loss_count := (enq_wins ? 0 : loss_count);/'
+
 queue_early_count_MODEL := hqm_queue
 queue_early_count_SED := -e 's/stored\[m.cls\] := stored\[m.cls\] - 1;//' -e '/freed cell of an empty class/d' \
   -e 's/queued\[c\] := queued\[c\] - 1;/& stored[c] := stored[c] - 1;/'
@@ -67,17 +88,16 @@ queue_store_reorder_SED := -e '/^-- PROPERTIES/i rule "store takes a later messa
 queue_always_linked_MODEL := hqm_queue
 queue_always_linked_SED := -e 's/m.linked := !reading_single;/m.linked := true;/'
 
+model_source = $(or $(wildcard model/$(1).m),$(MODEL_DIR)/$(1).m)
+
 define model_mutant
-$(MODEL_DIR)/mutants/$(1).m: model/$($(1)_MODEL).m
+$(MODEL_DIR)/mutants/$(1).m: $(call model_source,$($(1)_MODEL))
 	@mkdir -p $$(@D)
 	sed $($(1)_SED) $$< > $$@
 	@! cmp -s $$< $$@ || { echo "$(1): edit did not apply"; exit 1; }
 endef
 
 $(foreach mutant,$(MODEL_MUTANTS),$(eval $(call model_mutant,$(mutant))))
-
-$(MODEL_DIR)/mutants/%.c: $(MODEL_DIR)/mutants/%.m
-	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 model-mutants: $(MODEL_MUTANTS:%=$(MODEL_DIR)/mutants/%.bin)
 	@status=0; \

@@ -1,3 +1,4 @@
+import random
 import sys
 from pathlib import Path
 
@@ -190,3 +191,132 @@ def test_headroom_changed_under_stored_headers_moves_the_excess():
     assert port.write_class_cfg(4, 256 << 16 | 12, 0xF) == hm.OKAY
     assert (port.shared_use(), port.shared_pool()) == (12, 12)
     assert not port.enqueue(header(300, 4))
+
+
+# SLOT LEVEL
+
+def run_until_placed(port, limit=400):
+    """Slots until the waiting header has its cell; the headers read meanwhile."""
+    read = []
+    while port.waiting is not None:
+        assert len(read) < limit
+        read.append(port.slot())
+    return read
+
+
+def tags(items):
+    return [None if item is None else item.tag for item in items]
+
+
+def filled_port(revision):
+    """Every cell used with the egress stopped, so bank 0 fills first."""
+    port = hm.Port(8, revision)
+    for tag in range(hm.CELLS):
+        assert port.offer(header(tag, 0))
+        assert port.slot(egress_room=False) is None
+    assert list(port.stored_cells[0]) == list(range(hm.CELLS))
+    return port
+
+
+def arrival_after_first_dequeue(revision):
+    port = filled_port(revision)
+    first = [port.slot(), port.slot()]
+    assert tags(first) == [0, 1]
+    assert port.offer(header(1000, 0))
+    read = first + run_until_placed(port)
+    return port, read
+
+
+def test_revision_defaults_to_a0():
+    assert hm.Port(8).revision == "a0"
+    assert {port.revision for port in hm.Hqm(8).ports} == {"a0"}
+    block = hm.Hqm(8, revision="b0")
+    block.core_reset()
+    assert {port.revision for port in block.ports} == {"b0"}
+    with pytest.raises(ValueError):
+        hm.Port(8, revision="c0")
+
+
+def test_read_cell_frees_two_slots_later():
+    port = filled_port("a0")
+    port.slot()
+    assert not port.offer(header(900, 0))
+    port.slot()
+    assert port.offer(header(901, 0))
+    with pytest.raises(RuntimeError):
+        port.offer(header(902, 0))
+
+
+def test_a0_arrival_waits_until_the_dequeue_leaves_bank_0():
+    port, read = arrival_after_first_dequeue("a0")
+    assert port.enqueue_waits[-1] == 126
+    assert port.stored_cells[0][-1] == 0
+    assert tags(read) == list(range(len(read)))
+    assert port.dequeue_holds == []
+
+
+def test_b0_arrival_wins_its_third_conflict():
+    port, read = arrival_after_first_dequeue("b0")
+    assert port.enqueue_waits[-1] == 2
+    assert port.stored_cells[0][-1] == 0
+    assert tags(read) == [0, 1, 2, 3, None]
+    assert port.loss_count == 0
+    assert port.slot().tag == 4
+    assert port.dequeue_holds == [1]
+
+
+def test_b0_loss_count_clears_when_the_enqueue_goes():
+    port = filled_port("b0")
+    port.slot()
+    port.slot()
+    assert port.offer(header(1000, 0))
+    port.slot()
+    assert port.slot(egress_room=False) is None
+    assert port.waiting is None and port.loss_count == 0
+    assert port.offer(header(1001, 0))
+    assert tags(run_until_placed(port)) == [3, 4, None]
+    assert port.enqueue_waits[-2:] == [1, 2]
+
+
+def test_b0_sustained_conflicts_read_two_slots_of_three():
+    port, _ = arrival_after_first_dequeue("b0")
+    read = []
+    for tag in range(2000, 2030):
+        assert port.offer(header(tag, 0))
+        read += run_until_placed(port)
+    assert port.enqueue_waits[-30:] == [2] * 30
+    assert len(read) == 90 and read.count(None) == 30
+    assert all(hm.bank_of(cell) == 0 for cell in list(port.stored_cells[0])[-30:])
+
+
+@pytest.mark.parametrize("revision", hm.REVISIONS)
+def test_slot_level_keeps_order_per_class(revision):
+    rng = random.Random(5)
+    port = hm.Port(4, revision)
+    admitted = [[] for _ in range(4)]
+    read = [[] for _ in range(4)]
+    for tag in range(hm.CELLS):
+        cls = rng.randrange(4)
+        if port.offer(header(tag, cls)):
+            admitted[cls].append(tag)
+        port.slot(egress_room=False)
+    for tag in range(hm.CELLS, 3000):
+        if port.waiting is None and rng.random() < 0.8:
+            cls = rng.randrange(4)
+            if port.offer(header(tag, cls)):
+                admitted[cls].append(tag)
+        item = port.slot(egress_room=rng.random() < 0.9)
+        if item is not None:
+            read[item.cls].append(item.tag)
+    while any(port.stored_cells) or port.waiting is not None:
+        item = port.slot()
+        if item is not None:
+            read[item.cls].append(item.tag)
+    port.slot()
+    assert read == admitted
+    assert port.cells_used() == 0
+    assert max(port.enqueue_waits) > 2 if revision == "a0" else max(port.enqueue_waits) == 2
+    if revision == "b0":
+        assert port.dequeue_holds and max(port.dequeue_holds) == 1
+    else:
+        assert port.dequeue_holds == []
