@@ -19,7 +19,9 @@ def main():
     parser.add_argument("--run", action="append", default=[],
                         help="plusargs of one run, for example '+test=axi'; default: every run")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--work", default=str(WORK), help="folder for the file list and the logs")
     args = parser.parse_args()
+    work = Path(args.work) if Path(args.work).is_absolute() else ROOT / args.work
 
     design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
@@ -28,14 +30,14 @@ def main():
     period = design["clocks"][0]["period_ns"]
     runs = args.run or bench["plusargs"]
 
-    WORK.mkdir(parents=True, exist_ok=True)
-    file_list = WORK / "files.f"
+    work.mkdir(parents=True, exist_ok=True)
+    file_list = work / "files.f"
     file_list.write_text("\n".join(files) + "\n")
 
     failed = 0
     for plusargs in runs:
         name = plusargs.replace("+", "").replace(" ", ",")
-        log = WORK / f"{name}.log"
+        log = work / f"{name}.log"
         command = ["poppy", "sim", "-f", str(file_list), "--top", bench["top"],
                    "--seed", str(args.seed), "--build-threads", str(args.threads),
                    *plusargs.split(), f"+period_ns={period}"]
