@@ -26,3 +26,148 @@ $(B0)/hqm_port/synth.v: build/stamps/synth-port-b0.sum
 	mkdir -p $(@D)
 	$(call SYNTH,hqm_port,$(@D),$(B0_PORT_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/synth_counts.txt
+
+# B0 LAYOUT
+# The patch is worked out from the routed A0 netlist and the B0 synthesis, and then applied to the
+# routed A0 database in one stage: new cells, moved loads, clock leaves, scan chain, routes and repair.
+B0_PORT := $(B0)/hqm_port
+
+STAMP_FILES_patch-b0 = $(PORT)/final.v $(B0_PORT)/synth.v eco/b0_patch.py eco/netlist_sim.py
+STAMP_WORDS_patch-b0 = python3 eco/b0_patch.py $(KIT_LIBERTY)
+$(B0_PORT)/patch.tcl $(B0_PORT)/patch.txt &: build/stamps/patch-b0.sum $(PORT)/final.v $(B0_PORT)/synth.v
+	python3 eco/b0_patch.py --a0 $(PORT)/final.v --b0 $(B0_PORT)/synth.v $(addprefix --lib ,$(KIT_LIBERTY)) \
+		--tcl $(B0_PORT)/patch.tcl --report $(B0_PORT)/patch.txt
+
+.PHONY: eco-b0 views-b0
+eco-b0: $(B0_PORT)/final.gds $(B0_PORT)/final.png views-b0
+
+STAMP_FILES_eco-b0 = $(PORT)/final.odb $(PORT)/final.spef $(PORT)/scan_chains_cts.txt $(B0_PORT)/patch.tcl \
+	eco/b0_layout.tcl tools/hooks/eco_repair.tcl tools/hooks/route_check.tcl $(PORT_STAGE_FILES)
+STAMP_WORDS_eco-b0 = $(PNR) eco/b0_layout.tcl $(PNR_VERSION)
+$(B0_PORT)/final.odb $(B0_PORT)/final.def $(B0_PORT)/final.v $(B0_PORT)/final.spef $(B0_PORT)/scan_chains_cts.txt &: \
+		build/stamps/eco-b0.sum $(PORT)/final.odb $(PORT)/final.spef $(B0_PORT)/patch.tcl
+	RESULTS=$(B0_PORT) A0_RESULTS=$(PORT) PATCH=$(B0_PORT)/patch.tcl $(PNR) eco/b0_layout.tcl > $(B0_PORT)/eco.log 2>&1 || \
+		{ tail -30 $(B0_PORT)/eco.log; exit 1; }
+	cat $(B0_PORT)/eco_changes.txt
+	head -2 $(B0_PORT)/final_timing.rpt
+
+STREAM_GDS_B0 = $(subst $(PORT)/final,$(B0_PORT)/final,$(STREAM_GDS))
+STAMP_FILES_gds-port-b0 = $(B0_PORT)/final.def flow/stream_gds.py
+STAMP_WORDS_gds-port-b0 = $(STREAM_GDS_B0)
+$(B0_PORT)/final.gds: build/stamps/gds-port-b0.sum $(B0_PORT)/final.def
+	$(STREAM_GDS_B0) > $(B0_PORT)/stream.log 2>&1 || { tail -20 $(B0_PORT)/stream.log; exit 1; }
+	tail -1 $(B0_PORT)/stream.log
+
+$(B0_PORT)/final.png: $(B0_PORT)/final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B0_PORT)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash flow/final_picture.tcl \
+		> $(B0_PORT)/final_picture.log 2>&1 || { tail -20 $(B0_PORT)/final_picture.log; exit 1; }
+
+views-b0: $(B0_PORT)/views/hqm_port.lef $(foreach corner,slow typical fast,$(B0_PORT)/views/hqm_port_$(corner).lib)
+
+STAMP_FILES_views-port-b0 = $(B0_PORT)/final.odb $(B0_PORT)/final.spef flow/views.tcl $(PORT_STAGE_FILES)
+STAMP_WORDS_views-port-b0 = $(PNR) flow/views.tcl $(PNR_VERSION)
+$(B0_PORT)/views/hqm_port.lef: build/stamps/views-port-b0.sum $(B0_PORT)/final.odb
+	RESULTS=$(B0_PORT) VIEW=abstract $(PNR) flow/views.tcl > $(B0_PORT)/views_abstract.log 2>&1 || \
+		{ tail -30 $(B0_PORT)/views_abstract.log; exit 1; }
+
+$(B0_PORT)/views/hqm_port_%.lib: build/stamps/views-port-b0.sum $(B0_PORT)/final.odb $(B0_PORT)/final.spef
+	RESULTS=$(B0_PORT) VIEW=$* $(PNR) flow/views.tcl > $(B0_PORT)/views_$*.log 2>&1 || \
+		{ tail -30 $(B0_PORT)/views_$*.log; exit 1; }
+
+# B0 EQUIVALENCE
+# The routed B0 netlist against the patched RTL.
+.PHONY: equiv-port-b0
+equiv-port-b0: $(B0_PORT)/equiv.pass
+
+STAMP_FILES_reference-port-b0 = $(B0_PORT_RTL)
+STAMP_WORDS_reference-port-b0 = $(call EQUIV_REF,hqm_port,$(B0_PORT)/ref.v,$(B0_PORT_RTL)) $(SYNTH_VERSION)
+$(B0_PORT)/ref.v: build/stamps/reference-port-b0.sum
+	mkdir -p $(@D)
+	$(call EQUIV_REF,hqm_port,$@,$(B0_PORT_RTL)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+STAMP_FILES_equiv-port-b0 = $(B0_PORT)/ref.v $(B0_PORT)/final.v $(B0_PORT)/synth.v $(EQUIV_TOOL_FILES)
+STAMP_WORDS_equiv-port-b0 = $(B0_PORT)/final.v $(EQUIV_VERSION)
+$(B0_PORT)/equiv.pass: build/stamps/equiv-port-b0.sum $(B0_PORT)/ref.v $(B0_PORT)/final.v $(B0_PORT)/synth.v
+	rm -f $@
+	$(call EQUIV,hqm_port,$(B0_PORT)/equiv,$(B0_PORT)/final.v,$(B0_PORT)/ref.v,$(B0_PORT)/stages)
+	touch $@
+
+# B0 TOP
+# The A0 top as it stands, streamed with the B0 partition's layout.
+B0_TOP := $(B0)/hqm
+
+.PHONY: gds-top-b0
+gds-top-b0: $(B0_TOP)/final.gds
+STREAM_TOP_GDS_B0 = $(subst --out $(TOP)/,--out $(B0_TOP)/,$(subst $(PORT)/,$(B0_PORT)/,$(STREAM_TOP_GDS)))
+STAMP_FILES_gds-top-b0 = $(TOP)/final.def $(B0_PORT)/final.gds $(B0_PORT)/views/hqm_port.lef flow/top_stream_gds.py
+STAMP_WORDS_gds-top-b0 = $(STREAM_TOP_GDS_B0)
+$(B0_TOP)/final.gds: build/stamps/gds-top-b0.sum $(TOP)/final.def $(B0_PORT)/final.gds $(B0_PORT)/views/hqm_port.lef
+	mkdir -p $(@D)
+	$(STREAM_TOP_GDS_B0) > $(B0_TOP)/stream.log 2>&1 || { tail -20 $(B0_TOP)/stream.log; exit 1; }
+	tail -1 $(B0_TOP)/stream.log
+
+# B0 PROJECT CHECKS
+# Scan shift, targets and flat timing of B0, with the A0 top and the B0 partition.
+.PHONY: scan-sim-port-b0 scan-sim-top-b0 targets-port-b0 targets-top-b0 flat-timing-b0
+scan-sim-port-b0: $(B0_PORT)/final.v $(B0_PORT)/scan_chains_cts.txt
+	python3 scripts/scan_shift_sim.py --netlist $(B0_PORT)/final.v --chains $(B0_PORT)/scan_chains_cts.txt \
+		--work $(CHECKS)/scan_sim_port_b0
+
+scan-sim-top-b0: $(CHECKS_TOP_NETLIST) $(B0_PORT)/final.v
+	python3 scripts/scan_shift_sim.py --netlist $(CHECKS_TOP_NETLIST) --block $(B0_PORT)/final.v \
+		--work $(CHECKS)/scan_sim_top_b0
+
+targets-port-b0: $(B0_PORT)/final.def $(B0_PORT)/final.v
+	python3 scripts/check_targets.py --level hqm_port --def $(B0_PORT)/final.def --netlist $(B0_PORT)/final.v \
+		--timing-report $(B0_PORT)/final_timing.rpt $(addprefix --lef ,$(CHECKS_LEFS)) \
+		--config flow/port/config.tcl --openroad $(or $(OPENROAD),openroad) --work $(CHECKS)/targets_port_b0
+
+targets-top-b0: $(CHECKS_TOP_DEF) $(CHECKS_TOP_NETLIST) $(B0_PORT)/final.v $(B0_PORT)/views/hqm_port.lef
+	python3 scripts/check_targets.py --level hqm --def $(CHECKS_TOP_DEF) --netlist $(CHECKS_TOP_NETLIST) \
+		--timing-report $(CHECKS_TOP_TIMING) $(addprefix --lef ,$(CHECKS_LEFS) $(B0_PORT)/views/hqm_port.lef) \
+		--block $(B0_PORT)/final.v --block-master hqm_port --work $(CHECKS)/targets_top_b0
+
+flat-timing-b0:
+	$(MAKE) flat-timing FLAT=build/flat-b0 FLAT_TOP_RUN=$(SIGNOFF_OUT)/hqm-b0 FLAT_PORT_RUN=$(SIGNOFF_OUT)/hqm_port-b0
+
+# B0 TESTBENCH
+# A copy of tb/ with the B0 bench patch applied, exactly as for the RTL.
+B0_TB := $(patsubst tb/%,$(B0)/tb/%,$(wildcard tb/*.sv tb/models/*.v))
+
+.PHONY: tb-b0
+tb-b0: $(B0_TB)
+
+STAMP_FILES_tb-b0 = $(wildcard tb/*.sv tb/models/*.v) eco/b0_tb.patch
+STAMP_WORDS_tb-b0 = patch -p2 --fuzz=0
+$(B0_TB) &: build/stamps/tb-b0.sum
+	rm -rf $(B0)/tb $(B0)/tb.new
+	mkdir -p $(B0)
+	cp -r tb $(B0)/tb.new
+	patch -d $(B0)/tb.new -p2 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/b0_tb.patch
+	mv $(B0)/tb.new $(B0)/tb
+
+# CONFLICT RUN IN THE SIMULATOR
+# The conflict run of the B0 bench on B0, and on A0, whose dequeue wins every conflict. On A0 the
+# run must fail its bound of two slots, and the target passes only when the longest wait is far
+# above it.
+B0_RUNS = $(B0)/tb/runs
+B0_CONFLICT_RUN := +test=conflict_bound +period_ns=1.111
+A0_CONFLICT_SLOTS := 100
+B0_BENCH_FILES = $(1) $(wildcard tb/models/*.v) $(B0)/tb/hqm_tb_pkg.sv $(B0)/tb/hqm_tb.sv
+
+.PHONY: bench-conflict-b0 bench-conflict-a0
+bench-conflict-b0: $(B0_RTL) $(B0_TB)
+	mkdir -p $(B0_RUNS)
+	printf '%s\n' $(call B0_BENCH_FILES,$(patsubst rtl/%,$(B0)/rtl/%,$(TOP_RTL))) > $(B0_RUNS)/conflict_b0.f
+	$(SIM) -f $(B0_RUNS)/conflict_b0.f --top hqm_tb $(B0_CONFLICT_RUN) > $(B0_RUNS)/conflict_b0.log 2>&1 || \
+	    { tail -20 $(B0_RUNS)/conflict_b0.log; exit 1; }
+	grep -E '^(port [0-9]+:|FIGURE|BENCH)' $(B0_RUNS)/conflict_b0.log
+	grep -qx 'BENCH PASS' $(B0_RUNS)/conflict_b0.log
+
+bench-conflict-a0: $(B0_TB)
+	mkdir -p $(B0_RUNS)
+	printf '%s\n' $(call B0_BENCH_FILES,$(TOP_RTL)) > $(B0_RUNS)/conflict_a0.f
+	$(SIM) -f $(B0_RUNS)/conflict_a0.f --top hqm_tb $(B0_CONFLICT_RUN) > $(B0_RUNS)/conflict_a0.log 2>&1 || true
+	grep -E '^FIGURE|^BENCH|waits over two slots' $(B0_RUNS)/conflict_a0.log
+	grep -q 'waits over two slots' $(B0_RUNS)/conflict_a0.log
+	test "$$(awk '$$1 == "FIGURE" && $$2 == "enqueue_wait_slots" { print $$3 }' $(B0_RUNS)/conflict_a0.log)" -ge $(A0_CONFLICT_SLOTS)
