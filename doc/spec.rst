@@ -690,3 +690,22 @@ The loss count is set to zero by the partition's reset and changes only at slot 
 - The change edits the partition master, so all eight instances change.
 
 The A0 RTL and scripts stay as they are, so that ``make`` rebuilds the A0 database. The RTL change is a patch in ``eco/`` that ``make`` applies to a copy. The ECO is a script on the routed A0 database of ``hqm_port``, and the changed netlist is proved equivalent to the patched RTL. B0 has its own sign-off configuration (variant ``b0``) with the same limits and a table of what is frozen. Both revisions are delivered.
+
+ECO flow
+~~~~~~~~
+
+No tool here computes a functional patch, so we derive it from two netlists. ``eco/b0_patch.py`` simulates the routed A0 netlist and the synthesized B0 netlist on the same random register states (4,096 patterns, a fifth of them nearly all ones and a fifth nearly all zeros). A B0 net departs from A0 where its value changes once the loss count leaves zero and equals an A0 net while the count is zero. The departures are traced back through buffers and inverters to A0 roots, and only the roots with no other root in their fan-in are replaced. For B0 that is one net, the dequeue's go term. Its fan-in cone and those of the two loss-count registers are copied from the B0 netlist, cell by cell, down to nets that A0 already has. A net is reused only where it reads the same registers as the B0 net and has the same signature, and where it reads 16 or fewer it is proved by its full truth table. The patched netlist is simulated against B0 again, register by register, and the script fails on any difference.
+
+The support rule is there because signatures alone were not enough. The first patch reused an A0 net of the register block's counter enables that matched the B0 reset-and-slot term on every pattern but read many more registers. The sign-off's equivalence check found the difference and the script's own simulation did not. With the rule, the patch is 18 gates, 2 flops and 4 moved loads.
+
+``eco/b0_layout.tcl`` then works on the routed A0 database in one stage:
+
+- the fillers are removed and incremental global routing is opened;
+- the new cells are created and placed at the centre of the cells that they connect to, leaving out nets with more than 12 pins, and the 4 loads of the old go term move to the new one;
+- each new flop joins the clock leaf of the nearest flop on the tree of ``clk``, and the scan enable branch of that flop;
+- the two flops enter the scan chain ahead of the nearest chained flop, and the chain file is written again (chains stay at most 400 flops);
+- every A0 cell is locked while the legalizer places the new ones;
+- the touched nets lose their wires and are routed again, globally and in detail;
+- repair on extracted routes fixes the setup paths that the new term lengthened (hold is repaired only where it fails), then fill, the router's check and the wiring check follow.
+
+The stage reports the cells added, removed, resized and moved against the A0 database, the clock sinks and the chain position, and the worst path through every A0 net that the patch replaces or reads, before and after. ``make equiv-port-b0`` proves the routed B0 netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` checks compare it with the resynthesized B0 netlist and the patched RTL.

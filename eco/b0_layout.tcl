@@ -22,28 +22,37 @@ set dbu [$block getDefUnits]
 source $patch_file
 
 # DEQUEUE LOOP BEFORE
-# The dequeue's go term is the A0 net that B0 replaces; its paths are the
-# ones that the change lengthens.
+# The worst path through each A0 net that the patch replaces or reads: the
+# dequeue's go term and the loop terms that B0 adds to it.
 set replaced_roots [lsort -unique [lmap move $eco_moves {lindex $move 2}]]
-proc loop_report {label roots} {
+set read_nets {}
+foreach cell $eco_cells {
+    foreach {pin net_name} [lindex $cell 2] {
+        if {![string match eco_b0_net_* $net_name]} {
+            lappend read_nets $net_name
+        }
+    }
+}
+set loop_nets [lsort -unique [concat $replaced_roots $read_nets]]
+proc loop_report {label nets} {
     set output [open $::results/eco_loop_$label.rpt w]
-    foreach root $roots {
-        set net [get_nets -quiet $root]
+    foreach name $nets {
+        set net [get_nets -quiet $name]
         if {$net eq ""} {
-            puts $output "net $root: not in the design"
+            puts $output [format "%-16s not in the design" $name]
             continue
         }
-        foreach corner {slow} {
-            set paths [find_timing_paths -through $net -path_delay max -corner $corner -group_path_count 5 -sort_by_slack]
-            foreach path $paths {
-                puts $output [format "%-6s %-12s %8.1f ps  %s -> %s" $corner $root [get_property $path slack] \
-                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-            }
+        set path [lindex [find_timing_paths -through $net -path_delay max -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts $output [format "%-16s no timed path" $name]
+            continue
         }
+        puts $output [format "%-16s %8.1f ps  %s -> %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     close $output
 }
-loop_report a0 $replaced_roots
+loop_report a0 $loop_nets
 set a0_instances {}
 foreach inst [$block getInsts] {
     dict set a0_instances [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
@@ -408,7 +417,7 @@ foreach corner $corner_names {
     read_spef -corner $corner $results/final.spef
 }
 set new_roots [lsort -unique [lmap move $eco_moves {lindex $move 3}]]
-loop_report b0 $new_roots
+loop_report b0 [lsort -unique [concat $new_roots $read_nets]]
 write_stage_report final
 puts "ECO done after [expr {[clock seconds] - $start}] s"
 
