@@ -56,6 +56,7 @@ $(TOP)/synth.v: build/stamps/synth-top.sum
 -include scripts/checks.mk
 -include flow/flat.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 all: $(if $(wildcard flow/port.mk),finish) $(if $(wildcard flow/top.mk),place-top)
 
 # EQUIVALENCE
