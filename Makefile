@@ -95,7 +95,7 @@ early-top: $(TOP)/synth.v
 # Each step writes its log to build/ci/STEP.log; scripts/ci.sh runs them side by side and counts them.
 CI_JOBS := 4
 
-.PHONY: ci ci-flow ci-early-port ci-early-top ci-function-port ci-function-top ci-model
+.PHONY: ci ci-flow ci-early-port ci-early-top ci-function-port ci-function-top ci-function-b0 ci-model
 ci:
 	bash scripts/ci.sh
 
@@ -112,6 +112,10 @@ ci-function-port:
 
 ci-function-top:
 	signoff run -j $(CI_JOBS) signoff/hqm.toml --only lock,design,bench,coverage,mutants --out build/ci/function-top
+
+# B0's RTL and bench are patched copies, so a landing that breaks either patch fails here.
+ci-function-b0: rtl-b0 tb-b0
+	signoff run -j $(CI_JOBS) signoff/hqm_port-b0.toml --only lock,design,bench,coverage --out build/ci/function-b0
 
 ci-model:
 	python3 -m pytest -q model

@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, and R19 to R21 came up in the B0 ECO. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,19 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None, and the survivor stays listed. ``SETTLE`` holds the next access until the core side's reset level, acknowledge and busy are low, so that a request never takes the acknowledge of the last one. The register bus sees the request fall at the next ``clk`` edge and drops acknowledge and busy there, one edge before the slave's next ``axi_clk`` edge, so after an acknowledge ``SETTLE`` always finds the core side idle and the mutant only starts a waiting access one ``axi_clk`` cycle sooner. After an access ended by a core reset, the reset level stays high for at least 19 ``clk`` cycles and the mutant returns to ``SETTLE`` at once. A reset in that one cycle changes whether the waiting access has started, but both outcomes are allowed (SLVERR or a normal completion after a core reset, a write that lands or is dropped after an AXI reset). The interface sets no latency for a register access, so only a test that fixes the slave's latency to the cycle would kill the mutant, and that would test the implementation rather than the interface.
      - Bench runs core_reset and axi_reset accept both outcomes. A probe that swept a core reset and an AXI reset over 44 ``clk`` offsets around a queued write behind a read of ``u_port7`` found only those allowed differences.
+   * - R19
+     - The first B0 patch reused an A0 net for the loss count's reset-and-slot term. It matched the B0 term on all 4,096 random patterns of the patch script but read many more registers, so the loss count's next state differed in rare states. The script's own simulation passed it.
+     - critical
+     - A reused net must read the same registers as the B0 net, and one with 16 inputs or fewer is proved by its full truth table. The patterns include nearly-all-zero and nearly-all-one states.
+     - Sign-off's ``equiv`` check failed the first patch and passes the present one, with ``rtl`` and the proof of ``make equiv-port-b0`` (``runs/eco-b0-1.rst``).
+   * - R20
+     - Under sustained conflicts the B0 dequeue runs in two slots of every three, so the murphi run, which keeps conflicts going, drains at about 2.56 cycles per header and fails the A0 bench's bound of 2.0 there.
+     - minor
+     - The specification states this rate. The B0 bench bounds that run at 3.0, and the workload run keeps the 2.0 bound in and out.
+     - Bench runs murphi and workload on B0 (``runs/eco-b0-1.rst``).
+   * - R21
+     - The sign-off bench may not probe inside the design, so the B0 bench sees the slot only through egress timing. Its exact two-loss check covers one lone arrival per round, three per port, and its general bound counts only while bank 1 stays full.
+     - minor
+     - None beyond the run. It relies on the fill order of the specification and two timings read from traces, each stated in the bench.
+     - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The two others differ only where an admitted header has no free cell in either bank, which admission rules out; no proof was run.
+
