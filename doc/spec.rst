@@ -201,7 +201,7 @@ Two cases need no bypass. An enqueue to a class whose only header is dequeued in
 Bank choice and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dequeue runs in a slot when some class is nonempty and the egress has room. Its bank is fixed by its head cell, and the enqueue takes its cell from the other bank. In a slot without a dequeue the enqueue takes bank 0 if it has a free cell and bank 1 otherwise. A bank conflict is a slot in which an admitted header waits and the only free cells are in the dequeue's bank. In A0 the dequeue wins and the enqueue waits for a slot without a conflict. That wait has no short bound. When a port was filled with its egress stopped, bank 0 first and then bank 1, an arrival after the first dequeue waits about 127 slots while the egress drains bank 0. Meanwhile the port's input FIFO fills and its credits run out, and a stream whose oldest header is for that port stops too. The B0 change (`ECO for B0`_) bounds the wait at two slots. Bank select, macro enables and the dequeue and enqueue go terms all sit in ``hqm_bank_ctrl``.
+The dequeue runs in a slot when some class is nonempty and the egress has room. Its bank is fixed by its head cell, and the enqueue takes its cell from the other bank. In a slot without a dequeue the enqueue takes bank 0 if it has a free cell and bank 1 otherwise. A bank conflict is a slot in which an admitted header waits and the only free cells are in the dequeue's bank. In A0 the dequeue wins and the enqueue waits for a slot without a conflict. That wait has no short bound. When a port was filled with its egress stopped, bank 0 first and then bank 1, an arrival after the first dequeue waits while the egress drains bank 0: 125 slots in the B0 bench's conflict run on A0 (``make bench-conflict-a0``) and 126 in the reference model. This is A0's known behaviour. Meanwhile the port's input FIFO fills and its credits run out, and a stream whose oldest header is for that port stops too. The B0 change (`ECO for B0`_) bounds the wait at two slots. Bank select, macro enables and the dequeue and enqueue go terms all sit in ``hqm_bank_ctrl``.
 
 Free-cell allocation
 ~~~~~~~~~~~~~~~~~~~~
@@ -704,6 +704,7 @@ The support rule is there because signatures alone were not enough. The first pa
 - the new cells are created and placed at the centre of the cells that they connect to, leaving out nets with more than 12 pins, and the 4 loads of the old go term move to the new one;
 - each new flop joins the clock leaf of the nearest flop on the tree of ``clk``, and the scan enable branch of that flop;
 - the two flops enter the scan chain ahead of the nearest chained flop, and the chain file is written again (chains stay at most 400 flops);
+- gates of the old go term's cone that drive nothing any more are removed (none for B0, since the old term still feeds the new one);
 - every A0 cell is locked while the legalizer places the new ones;
 - the touched nets lose their wires and are routed again, globally and in detail;
 - repair on extracted routes fixes the setup paths that the new term lengthened (hold is repaired only where it fails), then fill, the router's check and the wiring check follow.

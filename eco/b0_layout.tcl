@@ -293,6 +293,62 @@ if {$inserted != 1} {
     error "[$next getName] was found $inserted times in the chain file"
 }
 
+# DEAD GATES
+# A gate of the old function's cone whose outputs now drive nothing goes,
+# and so, in turn, do gates that drove only it.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set candidates {}
+foreach name $replaced_roots {
+    foreach iterm [[existing_net $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend candidates [$iterm getInst]
+        }
+    }
+}
+set swept {}
+while {[llength $candidates]} {
+    set inst [lindex $candidates 0]
+    set candidates [lrange $candidates 1 end]
+    if {[lsearch -exact $swept [$inst getName]] >= 0 || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] \
+            || [string match SDF* [[$inst getMaster] getName]] || ![drives_nothing $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        lappend touched_nets $net
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend candidates [$other getInst]
+            }
+        }
+    }
+    lappend swept [$inst getName]
+    odb::dbInst_destroy $inst
+}
+puts "dead gates swept: [llength $swept]"
+
 # LEGALIZE
 # Every A0 cell is locked while the new ones find legal sites, so that only
 # they move.
@@ -400,6 +456,7 @@ foreach sink $clock_sinks {
     puts $output "clock sink [lindex $sink 0] on [lindex $sink 1] beside [lindex $sink 2]"
 }
 puts $output "scan: [join $new_names {, }] ahead of [$next getName]"
+puts $output "dead gates swept: [llength $swept]"
 close $output
 puts [exec cat $results/eco_changes.txt]
 
