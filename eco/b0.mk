@@ -62,6 +62,13 @@ $(B0_PORT)/final.png: $(B0_PORT)/final.def flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B0_PORT)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash flow/final_picture.tcl \
 		> $(B0_PORT)/final_picture.log 2>&1 || { tail -20 $(B0_PORT)/final_picture.log; exit 1; }
 
+# The control column with the new cells highlighted, for the run record.
+.PHONY: picture-eco-b0
+picture-eco-b0: $(B0_PORT)/eco.png
+$(B0_PORT)/eco.png: $(B0_PORT)/final.def eco/b0_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B0_PORT)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash eco/b0_picture.tcl \
+		> $(B0_PORT)/eco_picture.log 2>&1 || { tail -20 $(B0_PORT)/eco_picture.log; exit 1; }
+
 views-b0: $(B0_PORT)/views/hqm_port.lef $(foreach corner,slow typical fast,$(B0_PORT)/views/hqm_port_$(corner).lib)
 
 STAMP_FILES_views-port-b0 = $(B0_PORT)/final.odb $(B0_PORT)/final.spef flow/views.tcl $(PORT_STAGE_FILES)
