@@ -267,7 +267,7 @@ Scan
      - ``clk``
      - 353 to 354
 
-No chain mixes the two clocks and none is longer than 400 flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts. Every chain of both levels was shifted in simulation in ``release-1``. B0 adds its two flops to chain 14 of each partition, which then holds 356 flops, and every B0 chain was shifted in simulation too (``runs/eco-b0-1.rst``).
+No chain mixes the two clocks and none is longer than 400 flops. Clock gates take ``scan_en`` on their test enable, so every flop shifts. Every chain of both levels was shifted in simulation in ``release-1``. B0 adds its two flops to chain 15 of each partition, which then holds 355 flops, and every B0 chain was shifted in simulation too (``runs/eco-b0-1.rst``).
 
 Power
 -----
@@ -290,11 +290,11 @@ The SRAMs have typical Liberty views only, so every power figure below is an est
      - 0.30% and 0.92% (6.5 mV)
      - ``release-1``
    * - B0
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - to be taken from the B0 sign-off record
+     - 32.54 mW (SRAMs 25.88, leakage 0.66)
+     - the A0 top's own cells, unchanged
+     - 292.67 mW
+     - 0.30% and 0.92% (6.5 mV)
+     - ``eco-b0-1``
 
 The static IR limit of 3% per rail is shared between the levels, because their drops add: 1.5% inside each partition and 1.5% in the top's grid, counted from the block's M7 supply pins ("HQM specification", section "Power"). For the IR check each 256x128 SRAM draws 3 mW and each 256x32 1 mW, and the top loads each partition with its own sign-off power at its M6 pins. At A0 the worst drops of the two levels add up to at most 1.22% (8.5 mV of 0.7 V), although the two worst spots need not lie over each other. Where the chip counts the same 3% limit from its bumps to the cells, its own grid must therefore keep the static drop at the block's M7 pins within 1.78% (about 12.5 mV) at this power, which is an estimate. By budget rather than by measurement the block takes the whole 3%, and the chip's grid then needs a limit of its own.
 

@@ -587,6 +587,8 @@ A Python reference model of the block and a self-checking top-level testbench ar
 
 The sustained workload prints ``FIGURE ingress_cycles_per_header`` and ``FIGURE egress_cycles_per_header`` (each at most 2.0, worst port, in steady state) and ``FIGURE idle_latency_cycles`` (at most 14), and gives the activity for power. Four streams carry at most two headers a cycle, so the ingress figure is measured on four ports at a time, each fed by its own stream. The egress figure is measured on all eight ports draining a backlog.
 
+The B0 bench is the A0 bench with one more run, ``conflict_bound``, applied as a patch to a copy (``eco/b0_tb.patch``). On each port it fills bank 0 and then bank 1 with the egress stopped, then releases and stalls the egress in three rounds while headers of the highest class wait for cells in bank 0. Assertions check that no arrival waits more than two slots for a conflict, that a lone arrival loses exactly two conflicts and then wins, and that the dequeue waits exactly one slot (its word 0 gap is 2 or 4 edges) and never two in a row. The scoreboard and the counter checks of the A0 runs apply as before. The run prints ``FIGURE enqueue_wait_slots``. The sign-off bench may not probe inside the design, so the run reads every slot fact from the egress timing and the fill order above. On B0 every A0 run passes unchanged except ``murphi``, whose conflicts go on long enough that the dequeue runs in two slots of three, so its egress bound is 3.0 cycles per header in the B0 copy.
+
 Model checking
 ~~~~~~~~~~~~~~
 

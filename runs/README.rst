@@ -159,3 +159,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 1,336 tracks, accepted
      - 0
      - 21,485 and 51,792 cells; IR drop 0.30% and 0.92%
+   * - ``eco-b0-1``
+     - both, B0
+     - ECO on the routed A0 partition, sign-off of ``hqm_port-b0`` and ``hqm-b0``
+     - +23.2, +17.1
+     - 0
+     - +11.2, +8.6
+     - the A0 top's, unchanged
+     - 0
+     - 20 cells added, 0 moved; 21,505 cells a partition; IR drop 0.30% and 0.92%
