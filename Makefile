@@ -114,7 +114,7 @@ ci-function-top:
 	signoff run -j $(CI_JOBS) signoff/hqm.toml --only lock,design,bench,coverage,mutants --out build/ci/function-top
 
 # B0's RTL and bench are patched copies, so a landing that breaks either patch fails here.
-ci-function-b0: rtl-b0 tb-b0
+ci-function-b0: rtl-b0 tb-b0 proof-b0
 	signoff run -j $(CI_JOBS) signoff/hqm_port-b0.toml --only lock,design,bench,coverage --out build/ci/function-b0
 
 ci-model:

@@ -115,6 +115,6 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R21
      - The sign-off bench may not probe inside the design, so the B0 bench sees the slot only through egress timing. Its exact two-loss check covers one lone arrival per round, three per port, and its general bound counts only while bank 1 stays full.
      - minor
-     - None beyond the run. It relies on the fill order of the specification and two timings read from traces, each stated in the bench.
-     - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The two others differ only where an admitted header has no free cell in either bank, which admission rules out; no proof was run.
+     - A formal proof of the bank choice at its own ports (``make proof-b0``, in CI) covers what the bench can't see: with free inputs, the slot phase of the partition and a free cell for every pending enqueue, the enqueue loses at most two slots in a row, a held dequeue goes in the next slot, an enqueue takes a free cell and never the dequeue's bank. The assumption of a free cell is admission's rule and is not proved here.
+     - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The two others differ only where an admitted header has no free cell in either bank, which the proof assumes away, so it does not settle them either. The proof passes on B0 by induction with both covers reached, and fails on A0 (an unbounded wait) and on a copy that keeps the count after a win (a dequeue held twice).
 

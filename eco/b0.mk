@@ -137,6 +137,32 @@ targets-top-b0: $(CHECKS_TOP_DEF) $(CHECKS_TOP_NETLIST) $(B0_PORT)/final.v $(B0_
 flat-timing-b0:
 	$(MAKE) flat-timing FLAT=build/flat-b0 FLAT_TOP_RUN=$(SIGNOFF_OUT)/hqm-b0 FLAT_PORT_RUN=$(SIGNOFF_OUT)/hqm_port-b0
 
+# PROOF OF THE B0 BOUND
+# The bank choice alone, with free inputs but for the slot phase and admission's free cell: the
+# enqueue loses at most two slots in a row, a held dequeue goes in the next slot, and the banks never
+# clash. The same proof must fail on A0 and on a copy that keeps the count after a win.
+B0_PROOF := $(B0)/proof
+B0_PROOF_HELD := s/if (enq_lost) begin/if (enq_lost | enq_wins) begin/
+
+.PHONY: proof-b0
+proof-b0: $(B0_RTL)
+	rm -rf $(B0_PROOF)
+	for variant in b0 a0 held_count; do \
+	    mkdir -p $(B0_PROOF)/$$variant; \
+	    cp eco/b0_bound.sv eco/b0_bound.sby $(B0)/rtl/hqm_pkg.sv $(B0_PROOF)/$$variant/; \
+	done
+	cp $(B0)/rtl/hqm_bank_ctrl.sv $(B0_PROOF)/b0/
+	cp rtl/hqm_bank_ctrl.sv $(B0_PROOF)/a0/
+	sed '$(B0_PROOF_HELD)' $(B0)/rtl/hqm_bank_ctrl.sv > $(B0_PROOF)/held_count/hqm_bank_ctrl.sv
+	! cmp -s $(B0)/rtl/hqm_bank_ctrl.sv $(B0_PROOF)/held_count/hqm_bank_ctrl.sv
+	cd $(B0_PROOF)/b0 && sby -f b0_bound.sby > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -h 'DONE' $(B0_PROOF)/b0/sby.log
+	for variant in a0 held_count; do \
+	    (cd $(B0_PROOF)/$$variant && sby -f b0_bound.sby prove > sby.log 2>&1); status=$$?; \
+	    grep -h 'Assert failed' $(B0_PROOF)/$$variant/sby.log | sort -u | head -2; \
+	    test $$status -eq 2 || { echo "$$variant: the proof ended with $$status, not with a failed assertion"; exit 1; }; \
+	done
+
 # B0 TESTBENCH
 # A copy of tb/ with the B0 bench patch applied, exactly as for the RTL.
 B0_TB := $(patsubst tb/%,$(B0)/tb/%,$(wildcard tb/*.sv tb/models/*.v))
