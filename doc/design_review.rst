@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, and R19 to R21 came up in the B0 ECO. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, and R22 from a later probe of the workload run. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A lane stage added on one lane only: a header from stream 0 and one from stream 3 granted to ``u_port7`` two cycles apart meet at its tap register in one cycle, and one is lost.
      - major
      - Lane stages, if ever added, are equal for all four streams to any partition, the tap select is delayed to match, and the credit loop is counted again.
-     - The lane stage count is one parameter for all lanes and tap selects. No stage exists, so no bench run covers an unequal one. The allocator asserts in every bench run that each tap selects at most one lane in a cycle. A trial of the RTL with one stage gave a credit loop of 8 or 9 cycles and an idle latency of 13 or 14. Adding a stage reruns bench runs workload and conflict, which aims all four streams at one port.
+     - The lane stage count is one parameter for all lanes and tap selects. No stage exists, so no bench run covers an unequal one. The allocator asserts in every bench run that each tap selects at most one lane in a cycle. A trial of the RTL with one stage gave a credit loop of 8 or 9 cycles and an idle latency of 14 or 15 (counted to the edge at which the egress takes word 0, see R22), so the latency limit leaves no room for a stage. Adding a stage reruns bench runs workload and conflict, which aims all four streams at one port.
    * - R14
      - After a reset the acknowledge of an earlier access is still high. A new request takes it at once as its own response.
      - major
@@ -117,4 +117,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - A formal proof of the bank choice at its own ports (``make proof-b0``, in CI) covers what the bench can't see: with free inputs, the slot phase of the partition and a free cell for every pending enqueue, the enqueue loses at most two slots in a row, a held dequeue goes in the next slot, an enqueue takes a free cell and never the dequeue's bank. The assumption of a free cell is admission's rule and is not proved here.
      - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The two others differ only where an admitted header has no free cell in either bank, which the proof assumes away, so it does not settle them either. The proof passes on B0 by induction with both covers reached, and fails on A0 (an unbounded wait) and on a copy that keeps the count after a win (a dequeue held twice).
-
+   * - R22
+     - The specification counted the idle latency as 12 or 13 cycles and said the workload run meets the worse slot phase. The count stopped one edge before the one that "HQM interface" names, and every crossing of the workload run meets the early phase. A probe that sent each header one cycle later measured 14 on every stream-to-port pair, which is the limit.
+     - major
+     - The specification now gives 13 and 14 by phase, and allows no lane stage. The design meets the limit with no margin in the late phase. The workload run is to send each pair in both phases, so that it reports 14 and fails at 15. A probe of that run failed a copy of the RTL with one more egress register, which the present run passes.
+     - Not covered yet: the workload run measures the early phase only (13 in ``release-1.0``). The late phase rests on the probe.

@@ -97,7 +97,7 @@ Granted words run on four broadcast lanes, one per stream. A lane is the stream'
 
 At each partition the tap ANDs and ORs the four lanes by its select and registers the word onto ``xin_*`` (the crossbar register). ``xin_valid`` is the registered OR of the select, and the data registers load every cycle and carry zero when idle.
 
-There is no lane register stage (``LANE_STAGES`` = 0). If placed timing ever calls for one, the stages are equal for all four streams to any one partition, the tap select is delayed by the same count, and the credit loop is counted again. ``LANE_STAGES`` is one parameter that applies to all lanes and tap selects. Unequal stages would let the words of two streams, granted to one port two cycles apart, meet at its tap register in the same cycle. Each stage adds one edge to the idle latency and to the credit loop, and `Idle latency`_ shows that one stage is the most the latency limit allows. At the top's first placement the longest lanes (stream 0 to ``u_port7`` and stream 3 to ``u_port0``) meet the period without a stage, with 17 ps of slack before routing.
+There is no lane register stage (``LANE_STAGES`` = 0). If placed timing ever calls for one, the stages are equal for all four streams to any one partition, the tap select is delayed by the same count, and the credit loop is counted again. ``LANE_STAGES`` is one parameter that applies to all lanes and tap selects. Unequal stages would let the words of two streams, granted to one port two cycles apart, meet at its tap register in the same cycle. Each stage adds one edge to the idle latency and to the credit loop, and `Idle latency`_ shows that the latency limit leaves no room for a stage. At the top's first placement the longest lanes (stream 0 to ``u_port7`` and stream 3 to ``u_port0``) meet the period without a stage, with 17 ps of slack before routing.
 
 Register bus
 ~~~~~~~~~~~~
@@ -243,55 +243,79 @@ Pipeline counts
 Idle latency
 ~~~~~~~~~~~~
 
-The idle latency is counted as "HQM interface" defines it. With all queues empty and no lane stage:
+The idle latency is counted as "HQM interface" defines it, from the edge that takes word 0 at the ingress (E0) to the first edge at which ``egr<p>_valid`` is high with that word. That last edge is the one at which the egress takes word 0, one edge after the output register has loaded it.
+
+With all queues empty and no lane stage, every step up to the admission decision takes the same edges. The header then meets the slot edge one or two edges after the decision, depending on the slot phase of the partition. In the early phase the decision edge E6 starts the second cycle of a slot, and the slot edge is E7. In the late phase E6 is itself a slot edge, which the decision just misses, and the header waits for E8. Everything after the slot edge again takes the same edges in both phases.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Early phase
+     - Late phase
      - Where
      - Step
    * - E0
+     - E0
      - ``hqm_ingress``
      - word 0 stored
    * - E1
+     - E1
      - ``hqm_ingress``
      - word 1 stored, request raised
    * - E2
+     - E2
      - allocator
      - grant registered, word 0 on the lane
    * - E3
+     - E3
      - tap
      - word 0 on ``xin_*``
    * - E4
+     - E4
      - ``hqm_port_in``
      - word 0 in the input register (P0)
    * - E5
+     - E5
      - ``hqm_port_in``
      - word 0 in the FIFO
    * - E6
+     - E6
      - ``hqm_admit``
      - decision registered, word 1 in the FIFO
-   * - E7 or E8
+   * - E7
+     - E8
      - slot edge
-     - word 0 written, queue tables updated (E8 if the slot phase is off)
-   * - E8 or E9
+     - word 0 written, queue tables updated
+   * - E8
+     - E9
      - ``hqm_qtable``
      - word 1 written, nonempty flag registered
-   * - E9 or E10
+   * - E9
+     - E10
      - dequeue slot edge
      - word 0 and descriptor addresses captured
-   * - E10 or E11
-     - macro pins
-     - word 0 registered
-   * - E11 or E12
+   * - E10
+     - E11
+     - ``hqm_port_out``
+     - word 0 from the macro pins in the read register
+   * - E11
+     - E12
      - ``hqm_port_out``
      - word 0 in the egress FIFO
-   * - E12 or E13
+   * - E12
+     - E13
      - ``hqm_port_out``
-     - ``egr<p>_valid`` high with word 0
+     - word 0 in the output register, ``egr<p>_valid`` rises
+   * - E13
+     - E14
+     - egress
+     - ``egr<p>_valid`` high with word 0, word 0 taken
 
-That is 12 or 13 cycles against the limit of 14. The workload run of the testbench measures it from every stream to every port and reports 13 on the RTL, the worse slot phase. A lane stage would make it 13 or 14, so one stage is the most the limit allows.
+That is 13 cycles in the early phase and 14 in the late phase, against the limit of 14. The late phase uses the whole limit and the early phase leaves one cycle.
+
+The slots of a partition are two cycles long from its reset on, so the phase that a header meets depends only on the cycle in which its word 0 is taken. The workload run of the testbench sends from every stream to every port once, each send after the same quiet wait, so every crossing meets the early phase and the run reports 13. A probe of the RTL that sent each pair one cycle later measured 14 for every pair. The workload run does not yet cover the late phase.
+
+A lane stage would make it 14 or 15, so the limit allows no lane stage. Note that a stage ahead of the admission decision also swaps the two phases, so a run that meets one phase only can miss the late one. A probe of the RTL with one lane stage measured 14 and 15.
 
 Input FIFO and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +350,7 @@ A credit is taken at the grant and is back in the allocator only after the heade
      - allocator
      - a grant can use the returned credit
 
-``L`` is 7 or 8, as measured in simulation, so four credits would just cover it. We keep five (``PORT_IN_HEADERS``), which cover a loop of up to 10 edges. The rate then holds with up to two lane stages, and with the one stage that the latency allows a cycle is still to spare.
+``L`` is 7 or 8, as measured in simulation, so four credits would just cover it. We keep five (``PORT_IN_HEADERS``), which cover a loop of up to 10 edges. The rate would hold with up to two lane stages, although the latency limit allows none.
 
 Egress FIFO
 ~~~~~~~~~~~
