@@ -118,7 +118,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A formal proof of the bank choice at its own ports (``make proof-b0``, in CI) covers what the bench can't see: with free inputs, the slot phase of the partition and a free cell for every pending enqueue, the enqueue loses at most two slots in a row, a held dequeue goes in the next slot, an enqueue takes a free cell and never the dequeue's bank. The assumption of a free cell is admission's rule and is not proved here.
      - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The two others differ only where an admitted header has no free cell in either bank, which the proof assumes away, so it does not settle them either. The proof passes on B0 by induction with both covers reached, and fails on A0 (an unbounded wait) and on a copy that keeps the count after a win (a dequeue held twice).
    * - R22
-     - The specification counted the idle latency as 12 or 13 cycles and said the workload run meets the worse slot phase. The count stopped one edge before the one that "HQM interface" names, and every crossing of the workload run meets the early phase. A probe that sent each header one cycle later measured 14 on every stream-to-port pair, which is the limit.
+     - The specification counted the idle latency as 12 or 13 cycles and said the workload run meets the worse slot phase. The count stopped one edge before the one that "HQM interface" names, and every crossing of the workload run meets the early phase. A probe that sent each header one cycle later measured 14 on every stream-to-port pair, on the A0 and the B0 RTL, which is the limit.
      - major
      - The specification now gives 13 and 14 by phase, and allows no lane stage. The design meets the limit with no margin in the late phase. The workload run is to send each pair in both phases, so that it reports 14 and fails at 15. A probe of that run failed a copy of the RTL with one more egress register, which the present run passes.
      - Not covered yet: the workload run measures the early phase only (13 in ``release-1.0``). The late phase rests on the probe.
