@@ -54,7 +54,7 @@ Notes on how the views are made:
 
 Every view is read back in fresh sessions before the hand-off is complete (``logs/check.txt`` of each revision). The abstracts are read with ``read_lef``. The partition's netlist is linked with the SRAM abstracts, read with its SPEF at each corner and timed with its own constraints. The top's netlist is linked with the partition's abstract, read with the partition's models, its SPEF at each corner and each handed-off SDC, and timed. The top's model is placed in a wrapper and timed at each corner, and the GDS is read and held to the abstract's outline.
 
-The A0 views were made and checked from the databases of ``runs/release-1.rst``, the clean checkout's build of commit ``d7befc1``, by ``make handoff-a0`` with ``HANDOFF_A0_TOP`` and ``HANDOFF_A0_PORT`` pointed at them and ``HANDOFF_OUT`` outside the repository. It took under two minutes, and a second run found nothing to redo.
+The A0 views were made and checked from the databases of ``runs/release-1.rst``, the clean checkout's build of commit ``d7befc1``, by ``make handoff-a0`` with ``HANDOFF_A0_TOP`` and ``HANDOFF_A0_PORT`` pointed at them and ``HANDOFF_OUT`` outside the repository. It took under two minutes, and a second run found nothing to redo. Release 1.0 (``runs/release-1.0.rst``) rebuilt both revisions from a clean checkout, and ``make handoff`` there wrote the same 40 view files, byte for byte.
 
 .. list-table:: A0 views read back (release-1 databases)
    :header-rows: 1

@@ -168,3 +168,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - the A0 top's, unchanged
      - 0
      - 20 cells added, 0 moved; 21,505 cells a partition; IR drop 0.30% and 0.92%
+   * - ``release-1.0``
+     - both, A0 and B0
+     - ``make -j2 signoff`` from a clean checkout, SIGNOFF PASS for all four configurations
+     - A0 +126.8, +16.9; B0 +23.2, +17.1
+     - 0
+     - A0 +11.2, +8.6; B0 +11.2, +8.6
+     - 1,336 tracks, accepted
+     - 0
+     - layouts byte-identical to ``release-1`` and ``eco-b0-1``
