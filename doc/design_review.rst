@@ -120,5 +120,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R22
      - The specification counted the idle latency as 12 or 13 cycles and said the workload run meets the worse slot phase. The count stopped one edge before the one that "HQM interface" names, and every crossing of the workload run meets the early phase. A probe that sent each header one cycle later measured 14 on every stream-to-port pair, on the A0 and the B0 RTL, which is the limit.
      - major
-     - The specification now gives 13 and 14 by phase, and allows no lane stage. The design meets the limit with no margin in the late phase. The workload run is to send each pair in both phases, so that it reports 14 and fails at 15. A probe of that run failed a copy of the RTL with one more egress register, which the present run passes.
-     - Not covered yet: the workload run measures the early phase only (13 in ``release-1.0``). The late phase rests on the probe.
+     - The specification now gives 13 and 14 by phase, and allows no lane stage. The design meets the limit with no margin in the late phase. The workload run sends each pair in both phases, fails if a pair misses either phase, and reports the worst crossing.
+     - Workload run (``bench_idle_latency_cycles`` 14, the limit). The top's sign-off plants one more register ahead of the egress FIFO as a fault, and the run fails on it at 15; the earlier run, which met the early phase only, passed that copy.

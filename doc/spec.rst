@@ -313,7 +313,7 @@ With all queues empty and no lane stage, every step up to the admission decision
 
 That is 13 cycles in the early phase and 14 in the late phase, against the limit of 14. The late phase uses the whole limit and the early phase leaves one cycle.
 
-The slots of a partition are two cycles long from its reset on, so the phase that a header meets depends only on the cycle in which its word 0 is taken. The workload run of the testbench sends from every stream to every port once, each send after the same quiet wait, so every crossing meets the early phase and the run reports 13. A probe of the RTL that sent each pair one cycle later measured 14 for every pair. The workload run does not yet cover the late phase.
+The slots of a partition are two cycles long from its reset on, so the phase that a header meets depends only on the cycle in which its word 0 is taken. The workload run of the testbench therefore sends from every stream to every port twice, once with word 0 taken on an even cycle and once on an odd one. It fails if any pair was not measured in both phases, or if any crossing takes more than 14 cycles, and it reports the worst crossing, which is 14. A copy of the RTL with one more register ahead of the egress FIFO fails it at 15 (``tests/cases/egress_extra_register.patch``, a fault of the top's sign-off).
 
 A lane stage would make it 14 or 15, so the limit allows no lane stage. Note that a stage ahead of the admission decision also swaps the two phases, so a run that meets one phase only can miss the late one. A probe of the RTL with one lane stage measured 14 and 15.
 

@@ -1,6 +1,6 @@
 --- a/tb/hqm_tb.sv
 +++ b/tb/hqm_tb.sv
-@@ -393,6 +393,144 @@
+@@ -394,6 +394,144 @@
      end
    endfunction
  
@@ -145,7 +145,7 @@
    // EGRESS MONITORS
    egress_mode_t egress_mode [NUM_PORTS] = '{default: EGRESS_GO};
    int egress_percent [NUM_PORTS] = '{default: 100};
-@@ -447,6 +585,9 @@
+@@ -448,6 +586,9 @@
          return;
        end
        check_word(port, header, 0);
@@ -153,9 +153,9 @@
 +        bound_exit(header, valid_since[port]);
 +      end
        if (measure_latency && !exit_lost[port]) begin
+         latency_seen[header.source][port][header.word0_cycle % 2] = 1'b1;
          if (valid_since[port] - header.word0_cycle > max_latency) begin
-           max_latency = int'(valid_since[port] - header.word0_cycle);
-@@ -1545,12 +1686,12 @@
+@@ -1567,12 +1708,12 @@
  
    // A full port of one class starts to drain and takes new headers of that
    // class from every stream: none may be dropped, they leave behind the
@@ -174,7 +174,7 @@
    task automatic conflict_behind_full_port(input int port);
      logic [31:0] drops_before;
      logic [31:0] drops_after;
-@@ -1581,7 +1722,7 @@
+@@ -1603,7 +1744,7 @@
      end
      value = rate(exit_cycles[port], 16);
      $display("port %0d drained a full queue at one header every %0.3f cycles", port, value);
@@ -183,7 +183,7 @@
        fail($sformatf("port %0d sends a header every %0.3f cycles while its enqueue waits", port, value));
      end
    endtask
-@@ -1595,6 +1736,155 @@
+@@ -1617,6 +1758,155 @@
      check_counters();
    endtask
  
@@ -339,7 +339,7 @@
    // Full rate on every port, then every stream at each port in turn.
    task automatic credit_check();
      real value;
-@@ -1934,6 +2224,7 @@
+@@ -1956,6 +2246,7 @@
        "axi": test_axi();
        "random": test_random();
        "murphi": test_murphi();

@@ -86,3 +86,9 @@ reason = "a header is exactly two words and the word count marks word 1; last is
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the low two bits of the AXI4-Lite byte address are ignored, as the interface specifies"
+
+# One more register ahead of the egress FIFO adds a cycle to every crossing: the
+# workload run's idle crossing in the late slot phase then takes 15 cycles.
+[[fault]]
+patch = "tests/cases/egress_extra_register.patch"
+fails = "bench:run/test=workload"

@@ -196,6 +196,7 @@ module hqm_tb;
   int last_exit_cycle = 0;
   int max_latency = 0;
   bit measure_latency = 1'b0;
+  bit latency_seen [NUM_STREAMS][NUM_PORTS][2];  // by parity of the word 0 cycle
 
   function automatic void clear_scoreboard();
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -448,6 +449,7 @@ module hqm_tb;
       end
       check_word(port, header, 0);
       if (measure_latency && !exit_lost[port]) begin
+        latency_seen[header.source][port][header.word0_cycle % 2] = 1'b1;
         if (valid_since[port] - header.word0_cycle > max_latency) begin
           max_latency = int'(valid_since[port] - header.word0_cycle);
         end
@@ -1344,16 +1346,36 @@ module hqm_tb;
     end
     drain();
 
-    // idle crossing from every stream to every port
+    // idle crossing from every stream to every port, in both slot phases
     measure_latency = 1'b1;
     max_latency = 0;
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       for (int port = 0; port < NUM_PORTS; port++) begin
-        send(stream, port, rand_below(8));
-        wait_quiet(40);
+        for (int phase = 0; phase < 2; phase++) begin
+          latency_seen[stream][port][phase] = 1'b0;
+        end
       end
     end
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          wait_quiet(40);
+          if (cycle % 2 != phase) begin
+            wait_cycles(1);
+          end
+          send(stream, port, rand_below(8));
+        end
+      end
+    end
+    wait_quiet(40);
     measure_latency = 1'b0;
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (!latency_seen[stream][port][0] || !latency_seen[stream][port][1]) begin
+          fail($sformatf("idle crossing from stream %0d to port %0d not measured in both slot phases", stream, port));
+        end
+      end
+    end
 
     $display("FIGURE ingress_cycles_per_header %0.3f", worst_ingress);
     $display("FIGURE egress_cycles_per_header %0.3f", worst_egress);
