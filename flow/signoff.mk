@@ -1,9 +1,10 @@
 # SIGN-OFF
 # Both levels of A0 and B0 are built to GDS and judged whole, each partition ahead of its top, since
-# the top's levels check reads its verdict. The machine runs one whole sign-off at a time (a top's
-# takes over two hours and most of the memory), so the four runs follow each other: the partitions
-# first, while the tops are still being laid out (with make -j2), then hqm and hqm-b0. The project's
-# own checks follow. Every step runs, and the rule fails at the end if any failed.
+# the top's levels check reads its verdict. By default the four runs follow each other: the
+# partitions first, while the tops are still being laid out (with make -j2), then hqm and hqm-b0.
+# With SIGNOFF_TOPS_TOGETHER=1 and make -j2, hqm and hqm-b0 run side by side with seven jobs each,
+# which needs most of a 48 GB machine. The project's own checks follow. Every step runs, and the
+# rule fails at the end if any failed.
 #
 # A configuration that passes leaves build/signoff/NAME.pass, stamped with the hash of every tracked
 # file (the run records under runs/ aside), the built files that its configuration and design file
@@ -15,25 +16,29 @@ SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 SIGNOFF_CHECKS := flat-timing scan-sim-port scan-sim-top targets-port targets-top
-SIGNOFF_CHECKS_B0 := equiv-port-b0 flat-timing-b0 scan-sim-port-b0 scan-sim-top-b0 targets-port-b0 targets-top-b0
+SIGNOFF_CHECKS_B0 := equiv-port-b0 proof-b0 flat-timing-b0 scan-sim-port-b0 scan-sim-top-b0 targets-port-b0 targets-top-b0
 SIGNOFF_SOURCES = $(filter-out runs/%,$(shell git ls-files))
 signoff_design = $(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/$(1).toml)
 signoff_built = $(filter-out $(SIGNOFF_OUT)/%,$(sort $(patsubst "%",%,$(shell grep -ho '"build/[^"]*"' signoff/$(1).toml $(call signoff_design,$(1))))))
 
-# hqm and hqm-b0 read their partition's verdict; the order-only lists keep one run at a time.
+# hqm and hqm-b0 read their partition's verdict; the order-only lists set the order of the rest.
+SIGNOFF_TOPS_TOGETHER ?= 0
 SIGNOFF_BELOW_hqm := $(SIGNOFF_OUT)/hqm_port.pass
 SIGNOFF_BELOW_hqm-b0 := $(SIGNOFF_OUT)/hqm_port-b0.pass
 $(SIGNOFF_OUT)/hqm_port-b0.pass: | $(SIGNOFF_OUT)/hqm_port.pass
 $(SIGNOFF_OUT)/hqm.pass: | $(SIGNOFF_OUT)/hqm_port-b0.pass
+SIGNOFF_RUN_JOBS = $(if $(filter 1,$(SIGNOFF_TOPS_TOGETHER)),7,$(SIGNOFF_JOBS))
+ifneq ($(SIGNOFF_TOPS_TOGETHER),1)
 $(SIGNOFF_OUT)/hqm-b0.pass: | $(SIGNOFF_OUT)/hqm.pass
+endif
 
 define SIGNOFF_CONFIG
 STAMP_FILES_signoff-$(1) = $$(SIGNOFF_SOURCES) $$(call signoff_built,$(1)) $$(SIGNOFF_BELOW_$(1))
-STAMP_WORDS_signoff-$(1) = signoff run -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) signoff/$(1).toml $$(SIGNOFF_VERSION)
+STAMP_WORDS_signoff-$(1) = signoff run -j $$(SIGNOFF_RUN_JOBS) $$(SIGNOFF_FLAGS) signoff/$(1).toml $$(SIGNOFF_VERSION)
 $(SIGNOFF_OUT)/$(1).pass: build/stamps/signoff-$(1).sum $$(call signoff_built,$(1)) $$(SIGNOFF_BELOW_$(1))
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $$@
-	signoff run -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) \
+	signoff run -j $$(SIGNOFF_RUN_JOBS) $$(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) \
 		2>&1 | tee $(SIGNOFF_OUT)/$(1).out; \
 	grep '^SIGNOFF PASS $(1):' $(SIGNOFF_OUT)/$(1).out > $$@.new \
 		&& mv $$@.new $$@ || { rm -f $$@.new; echo $(1) >> $(SIGNOFF_FAILED); }
