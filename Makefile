@@ -57,6 +57,7 @@ $(TOP)/synth.v: build/stamps/synth-top.sum
 -include flow/flat.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include scripts/account.mk
 all: $(if $(wildcard flow/port.mk),finish) $(if $(wildcard flow/top.mk),place-top)
 
 # EQUIVALENCE
