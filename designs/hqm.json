@@ -73,7 +73,8 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=random +seed=3",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=input_full"
     ]
   },
   "macros": [

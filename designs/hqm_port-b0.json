@@ -62,6 +62,7 @@
       "+test=axi",
       "+test=random +seed=3",
       "+test=murphi",
+      "+test=input_full",
       "+test=conflict_bound"
     ],
     "instance": "dut.u_port0"

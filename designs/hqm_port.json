@@ -61,7 +61,8 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=random +seed=3",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=input_full"
     ],
     "instance": "dut.u_port0"
   },

@@ -1922,6 +1922,89 @@ module hqm_tb;
     check_counters();
   endtask
 
+  // INPUT FIFO FULL
+  localparam int FULL_CELLS = 1 << CELL_WIDTH;
+  localparam int FULL_ROUNDS = 5;
+  localparam int FULL_CYCLES = 1000;       // cycles of arrivals in each round
+
+  // Both banks are filled with the lowest class while the egress is stopped, bank 0 first. Once
+  // the egress runs, the dequeue drains bank 0 while bank 1 stays full, so every arrival of the
+  // highest class meets a bank conflict. The fill leaves the port's header count at a multiple of
+  // the input FIFO entries, so the first arrival is written to entry 0, where A0 holds it until
+  // bank 0 is empty. B0 pops a header every third slot, which only just covers the credit loop, so
+  // the arrivals alone never complete a fifth header. Each rewrite of the class configuration holds
+  // admission for four edges and stretches some of those waits past the loop.
+  task automatic input_full(input int port);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int passed;
+    int fill;
+    int writes;
+    int stop_cycle;
+    real value;
+
+    writes = 0;
+    for (int round = 0; round < FULL_ROUNDS; round++) begin
+
+      // fill behind a plug
+      set_egress(8'(1 << port), EGRESS_STOP);
+      plug_ports(8'(1 << port), 0);
+      passed = 0;
+      for (int qclass = 0; qclass < 8; qclass++) begin
+        passed += sent_count[port][qclass];
+      end
+      fill = FULL_CELLS - 1 + (PORT_IN_HEADERS - (passed + FULL_CELLS - 1) % PORT_IN_HEADERS) % PORT_IN_HEADERS;
+      for (int index = 0; index < fill; index++) begin
+        send(index % NUM_STREAMS, port, 0);
+      end
+      wait_quiet(100);
+      axi_read(port_address(port, REG_CELLS_USED), data, resp);
+      if (data != FULL_CELLS || resp !== RESP_OKAY) begin
+        fail($sformatf("port %0d: CELLS_USED read %0d resp %0d after the fill", port, data, resp));
+      end
+
+      // drain with arrivals and headroom writes
+      exit_cycles[port].delete();
+      set_egress(8'(1 << port), EGRESS_GO);
+      wait_cycles(20);
+      stop_cycle = cycle + FULL_CYCLES;
+      fork
+        traffic(FULL_CYCLES, TRAFFIC_TARGET, port, 8'h80);
+        while (cycle < stop_cycle) begin
+          axi_write(port_address(port, REG_CLASS_CFG + 16'(4 * (NUM_CLASSES - 1))), CLASS_CFG_RESET, 4'hF, resp);
+          if (resp !== RESP_OKAY) begin
+            fail($sformatf("port %0d: class configuration write gave resp %0d", port, resp));
+          end
+          writes++;
+          wait_cycles(rand_below(12));
+        end
+      join
+      value = rate(exit_cycles[port], 16);
+      if (value > 3.0) begin
+        fail($sformatf("port %0d sends a header every %0.3f cycles while its enqueue waits", port, value));
+      end
+
+      wait_quiet(0);
+      for (int waited = 0; pending[port].size() != 0 && waited < 4 * FULL_CELLS; waited++) begin
+        @(negedge clk);
+      end
+    end
+
+    axi_read(port_address(port, REG_DROP_COUNT + 16'(4 * (NUM_CLASSES - 1))), data, resp);
+    if (data != 0 || resp !== RESP_OKAY) begin
+      fail($sformatf("port %0d dropped %0d arrivals of the highest class (resp %0d)", port, data, resp));
+    end
+    $display("port %0d: %0d arrivals, %0d headroom writes, last round one header out every %0.3f cycles",
+             port, sent_count[port][NUM_CLASSES - 1], writes, value);
+  endtask
+
+  task automatic test_input_full();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      input_full(port);
+    end
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1951,6 +2034,7 @@ module hqm_tb;
       "admission": test_admission();
       "fill": test_fill();
       "conflict": test_conflict();
+      "input_full": test_input_full();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "axi": test_axi();
