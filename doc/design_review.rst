@@ -115,8 +115,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R21
      - The sign-off bench may not probe inside the design, so the B0 bench sees the slot only through egress timing. Its exact two-loss check covers one lone arrival per round, three per port, and its general bound counts only while bank 1 stays full.
      - minor
-     - A formal proof of the bank choice at its own ports (``make proof-b0``, in CI) covers what the bench can't see: with free inputs, the slot phase of the partition and a free cell for every pending enqueue, the enqueue loses at most two slots in a row, a held dequeue goes in the next slot, an enqueue takes a free cell and never the dequeue's bank. The assumption of a free cell is admission's rule and is not proved here.
-     - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The two others differ only where an admitted header has no free cell in either bank, which the proof assumes away, so it does not settle them either. The proof passes on B0 by induction with both covers reached, and fails on A0 (an unbounded wait) and on a copy that keeps the count after a win (a dequeue held twice).
+     - A formal proof of the bank choice at its own ports (``make proof-b0``, in CI) covers what the bench can't see: with free inputs, the slot phase of the partition and a free cell for every pending enqueue, the enqueue loses at most two slots in a row, a held dequeue goes in the next slot, an enqueue takes a free cell and never the dequeue's bank. A second proof removes the assumption of a free cell. By induction on the port partition, with admission, the input FIFO control, the free list and the B0 bank choice as written, every pending enqueue sees a next-free cell in some bank. The queue table, dequeue loop, egress, registers, macros and the input FIFO's storage are cut to free values. One condition stays assumed: a dequeue reads only a cell that is in use, which is the ownership property of the Murphi queue model and is not proved on the RTL.
+     - Bench run conflict_bound, all 30 mutants of the B0 partition killed, and 6 of 8 hand-made loss-count mutants caught. The other two count a slot with no free cell as a loss, or keep the count through it. ``make proof-b0`` shows each equal to B0 at every output of the bank choice under the free-cell lemma (induction, depth 4) and different without it, so they are equivalent mutants in the partition and no test can kill them. The bank-choice proof passes on B0 by induction with both covers reached, and fails on A0 (an unbounded wait) and on a copy that keeps the count after a win (a dequeue held twice). The free-cell proof passes by induction at depth 3 with its three covers reached, and fails on a copy of admission that does not drop when all 256 cells are in use.
    * - R22
      - The specification counted the idle latency as 12 or 13 cycles and said the workload run meets the worse slot phase. The count stopped one edge before the one that "HQM interface" names, and every crossing of the workload run meets the early phase. A probe that sent each header one cycle later measured 14 on every stream-to-port pair, on the A0 and the B0 RTL, which is the limit.
      - major

@@ -141,8 +141,23 @@ flat-timing-b0:
 # The bank choice alone, with free inputs but for the slot phase and admission's free cell: the
 # enqueue loses at most two slots in a row, a held dequeue goes in the next slot, and the banks never
 # clash. The same proof must fail on A0 and on a copy that keeps the count after a win.
+# The free cell is then proved on the partition, with the queue table, dequeue loop, egress,
+# registers, macros and input FIFO storage cut to free values: every pending enqueue sees a next-free
+# cell in some bank. That proof must fail on a copy of admission that does not drop when every cell
+# is in use, where the induction finds a full bitmap with an admitted header.
 B0_PROOF := $(B0)/proof
 B0_PROOF_HELD := s/if (enq_lost) begin/if (enq_lost | enq_wins) begin/
+B0_FREE_CELL_RTL := $(addprefix $(B0)/rtl/,hqm_pkg.sv hqm_port.sv hqm_port_in.sv hqm_admit.sv hqm_freelist.sv \
+	hqm_first_free.sv hqm_bank_ctrl.sv hqm_deq.sv hqm_qtable.sv hqm_port_out.sv hqm_port_regs.sv hqm_hdr_bank.sv \
+	hqm_sram_desc.sv hqm_sram_hdr.sv hqm_clock_gate.sv)
+B0_FREE_CELL_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v
+B0_PROOF_NO_DROP := s/ | cells_full;$$/;/
+
+# Two loss-count rules that differ from B0 only where a pending enqueue has no free cell: one counts
+# such a slot as a loss, the other keeps the count through it. Under the free-cell lemma each must
+# equal B0 at every output of the bank choice, and without it each must differ.
+B0_MUTANT_COUNT := s/ & next_valid\[deq_bank\];/;/
+B0_MUTANT_HOLD := /loss_count <= loss_count + 1/,/loss_count <= .0;/ s/^      else begin$$/      else if (~enq_pending | (|next_valid)) begin/
 
 .PHONY: proof-b0
 proof-b0: $(B0_RTL)
@@ -161,6 +176,33 @@ proof-b0: $(B0_RTL)
 	    (cd $(B0_PROOF)/$$variant && sby -f b0_bound.sby prove > sby.log 2>&1); status=$$?; \
 	    grep -h 'Assert failed' $(B0_PROOF)/$$variant/sby.log | sort -u | head -2; \
 	    test $$status -eq 2 || { echo "$$variant: the proof ended with $$status, not with a failed assertion"; exit 1; }; \
+	done
+	for variant in free_cell no_drop; do \
+	    mkdir -p $(B0_PROOF)/$$variant; \
+	    cp eco/b0_free_cell.sv eco/b0_free_cell.sby $(B0_FREE_CELL_RTL) $(B0_FREE_CELL_MODELS) $(B0_PROOF)/$$variant/; \
+	done
+	sed '$(B0_PROOF_NO_DROP)' $(B0)/rtl/hqm_admit.sv > $(B0_PROOF)/no_drop/hqm_admit.sv
+	! cmp -s $(B0)/rtl/hqm_admit.sv $(B0_PROOF)/no_drop/hqm_admit.sv
+	(cd $(B0_PROOF)/no_drop && sby -j 1 -f b0_free_cell.sby prove > sby.log 2>&1; echo $$? > status) & \
+	(cd $(B0_PROOF)/free_cell && sby -j 1 -f b0_free_cell.sby > sby.log 2>&1) || { tail -20 $(B0_PROOF)/free_cell/sby.log; exit 1; }; \
+	wait
+	grep -h 'DONE' $(B0_PROOF)/free_cell/sby.log
+	grep -h 'Assert failed' $(B0_PROOF)/no_drop/sby.log | sort -u | head -2
+	test "$$(cat $(B0_PROOF)/no_drop/status)" -ne 0 && grep -q 'Assert failed in hqm_port_free_cell: cells_bound$$' $(B0_PROOF)/no_drop/sby.log || \
+	    { echo "no_drop: the proof ended with $$(cat $(B0_PROOF)/no_drop/status), not with a failed cell bound"; exit 1; }
+	for mutant in count hold; do \
+	    mkdir -p $(B0_PROOF)/mutant_$$mutant; \
+	    cp eco/b0_mutant_miter.sv eco/b0_mutant_miter.sby $(B0)/rtl/hqm_pkg.sv $(B0)/rtl/hqm_bank_ctrl.sv $(B0_PROOF)/mutant_$$mutant/; \
+	done
+	sed -e 's/^module hqm_bank_ctrl$$/module hqm_bank_ctrl_mutant/' -e '$(B0_MUTANT_COUNT)' $(B0)/rtl/hqm_bank_ctrl.sv > $(B0_PROOF)/mutant_count/mutant.sv
+	sed -e 's/^module hqm_bank_ctrl$$/module hqm_bank_ctrl_mutant/' -e '$(B0_MUTANT_HOLD)' $(B0)/rtl/hqm_bank_ctrl.sv > $(B0_PROOF)/mutant_hold/mutant.sv
+	for mutant in count hold; do \
+	    test $$(diff $(B0)/rtl/hqm_bank_ctrl.sv $(B0_PROOF)/mutant_$$mutant/mutant.sv | grep -c '^>') -eq 2 || { echo "mutant $$mutant: edit not applied"; exit 1; }; \
+	    (cd $(B0_PROOF)/mutant_$$mutant && sby -f b0_mutant_miter.sby free_cell > sby_free_cell.log 2>&1) || { echo "mutant $$mutant differs from B0 under the free-cell lemma"; tail -5 $(B0_PROOF)/mutant_$$mutant/sby_free_cell.log; exit 1; }; \
+	    grep -h 'DONE' $(B0_PROOF)/mutant_$$mutant/sby_free_cell.log; \
+	    (cd $(B0_PROOF)/mutant_$$mutant && sby -f b0_mutant_miter.sby unconstrained > sby_unconstrained.log 2>&1); status=$$?; \
+	    test $$status -eq 2 || { echo "mutant $$mutant: without the lemma the miter ended with $$status, not with a difference"; exit 1; }; \
+	    echo "mutant $$mutant: equal to B0 under the free-cell lemma, different without it"; \
 	done
 
 # B0 TESTBENCH
