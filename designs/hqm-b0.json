@@ -74,7 +74,6 @@
       "+test=axi",
       "+test=random +seed=3",
       "+test=murphi",
-      "+test=input_full",
       "+test=conflict_bound"
     ]
   },

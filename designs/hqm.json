@@ -73,8 +73,7 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=random +seed=3",
-      "+test=murphi",
-      "+test=input_full"
+      "+test=murphi"
     ]
   },
   "macros": [

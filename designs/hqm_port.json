@@ -61,8 +61,7 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=random +seed=3",
-      "+test=murphi",
-      "+test=input_full"
+      "+test=murphi"
     ],
     "instance": "dut.u_port0"
   },

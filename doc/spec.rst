@@ -611,7 +611,7 @@ A Python reference model of the block and a self-checking top-level testbench ar
 
 The sustained workload prints ``FIGURE ingress_cycles_per_header`` and ``FIGURE egress_cycles_per_header`` (each at most 2.0, worst port, in steady state) and ``FIGURE idle_latency_cycles`` (at most 14), and gives the activity for power. Four streams carry at most two headers a cycle, so the ingress figure is measured on four ports at a time, each fed by its own stream. The egress figure is measured on all eight ports draining a backlog.
 
-The ``input_full`` run fills the input FIFO of each port in turn, so that all five entries are held and the write pointer has come round to the oldest one. With the egress stopped, a plug and 255 headers of the lowest class fill bank 0 and then bank 1. The egress is then started, and headers of the highest class arrive from all four streams while the dequeue drains bank 0, so every arrival meets a bank conflict. The fill brings the port's header count to a multiple of five, so the first arrival is written to entry 0. In A0 that arrival waits until bank 0 is empty, and four more headers fill the FIFO behind it. In B0 a header is popped every third slot, which equals the six edges from a pop to the word 1 of the header that its credit brings, so arrivals alone never hold more than four complete headers. The run therefore also rewrites the arrivals' ``CLASS_CFG`` with its own value as often as the bus allows. Each write holds admission for four edges (see `Admission`_) and lengthens some waits by one or two slots, and the FIFO is then full with its oldest header in each entry in turn. Each port gets five rounds of 1,000 cycles of arrivals. Besides the scoreboard, the run fails if a fill leaves fewer than 256 cells in use, if an arrival is dropped, or if the egress falls below one header in three cycles, and it checks the counters at the end. A probe of the RTL, outside the bench, saw the B0 FIFO full with entry 0 oldest 2 to 18 times per port. A copy in which word 1 of entry 0 loads on every cycle with the write pointer at 0 fails the run.
+The ``conflict`` run ends with a second part that fills the input FIFO of each port in turn, so that all five entries are held and the write pointer has come round to the oldest one. With the egress stopped, a plug and 255 headers of the lowest class fill bank 0 and then bank 1. The egress is then started, and headers of the highest class arrive from all four streams while the dequeue drains bank 0, so every arrival meets a bank conflict. The fill brings the port's header count to a multiple of five, so the first arrival is written to entry 0. In A0 that arrival waits until bank 0 is empty, and four more headers fill the FIFO behind it. In B0 a header is popped every third slot, which equals the six edges from a pop to the word 1 of the header that its credit brings, so arrivals alone never hold more than four complete headers. The run therefore also rewrites the arrivals' ``CLASS_CFG`` with its own value as often as the bus allows. Each write holds admission for four edges (see `Admission`_) and lengthens some waits by one or two slots, and the FIFO is then full with its oldest header in each entry in turn. Each port gets five rounds of 1,000 cycles of arrivals. Besides the scoreboard, this part fails if a fill leaves fewer than 256 cells in use, if an arrival is dropped, or if the egress falls below one header in three cycles, and it checks the counters at the end. A probe of the RTL, outside the bench, saw the B0 FIFO full with entry 0 oldest 2 to 18 times per port. A copy in which word 1 of entry 0 loads on every cycle with the write pointer at 0 fails it. It is part of the ``conflict`` run because sign-off allows a bench at most twelve runs, and as a run of its own it would be the thirteenth of the B0 bench.
 
 The B0 bench is the A0 bench with one more run, ``conflict_bound``, applied as a patch to a copy (``eco/b0_tb.patch``). On each port it fills bank 0 and then bank 1 with the egress stopped, then releases and stalls the egress in three rounds while headers of the highest class wait for cells in bank 0. Assertions check that no arrival waits more than two slots for a conflict, that a lone arrival loses exactly two conflicts and then wins, and that the dequeue waits exactly one slot (its word 0 gap is 2 or 4 edges) and never two in a row. The scoreboard and the counter checks of the A0 runs apply as before. The run prints ``FIGURE enqueue_wait_slots``. The sign-off bench may not probe inside the design, so the run reads every slot fact from the egress timing and the fill order above. On B0 every A0 run passes unchanged except ``murphi``, whose conflicts go on long enough that the dequeue runs in two slots of three, so its egress bound is 3.0 cycles per header in the B0 copy.
 

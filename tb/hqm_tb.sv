@@ -1941,8 +1941,11 @@ module hqm_tb;
     int fill;
     int writes;
     int stop_cycle;
+    logic [31:0] drops_before;         // the run may start with drops from its first part
     real value;
 
+    axi_read(port_address(port, REG_DROP_COUNT + 16'(4 * (NUM_CLASSES - 1))), data, resp);
+    drops_before = data;
     writes = 0;
     for (int round = 0; round < FULL_ROUNDS; round++) begin
 
@@ -1991,8 +1994,8 @@ module hqm_tb;
     end
 
     axi_read(port_address(port, REG_DROP_COUNT + 16'(4 * (NUM_CLASSES - 1))), data, resp);
-    if (data != 0 || resp !== RESP_OKAY) begin
-      fail($sformatf("port %0d dropped %0d arrivals of the highest class (resp %0d)", port, data, resp));
+    if (data != drops_before || resp !== RESP_OKAY) begin
+      fail($sformatf("port %0d dropped %0d arrivals of the highest class (resp %0d)", port, data - drops_before, resp));
     end
     $display("port %0d: %0d arrivals, %0d headroom writes, last round one header out every %0.3f cycles",
              port, sent_count[port][NUM_CLASSES - 1], writes, value);
@@ -2033,8 +2036,11 @@ module hqm_tb;
       "priority": test_priority();
       "admission": test_admission();
       "fill": test_fill();
-      "conflict": test_conflict();
-      "input_full": test_input_full();
+      "conflict": begin
+        test_conflict();
+        drain();
+        test_input_full();
+      end
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "axi": test_axi();
