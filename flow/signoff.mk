@@ -2,8 +2,9 @@
 # Both levels of A0 and B0 are built to GDS and judged whole, each partition ahead of its top, since
 # the top's levels check reads its verdict. By default the four runs follow each other: the
 # partitions first, while the tops are still being laid out (with make -j2), then hqm and hqm-b0.
-# With SIGNOFF_TOPS_TOGETHER=1 and make -j2, hqm and hqm-b0 run side by side with seven jobs each,
-# which needs most of a 48 GB machine. The project's own checks follow. Every step runs, and the
+# With SIGNOFF_TOPS_TOGETHER=1 and make -j2, each top starts once its own partition has passed, so
+# hqm runs beside hqm_port-b0 and then beside hqm-b0, with seven jobs each. Two tops side by side
+# need most of a 48 GB machine. The project's own checks follow. Every step runs, and the
 # rule fails at the end if any failed.
 #
 # A configuration that passes leaves build/signoff/NAME.pass, stamped with the hash of every tracked
@@ -26,9 +27,9 @@ SIGNOFF_TOPS_TOGETHER ?= 0
 SIGNOFF_BELOW_hqm := $(SIGNOFF_OUT)/hqm_port.pass
 SIGNOFF_BELOW_hqm-b0 := $(SIGNOFF_OUT)/hqm_port-b0.pass
 $(SIGNOFF_OUT)/hqm_port-b0.pass: | $(SIGNOFF_OUT)/hqm_port.pass
-$(SIGNOFF_OUT)/hqm.pass: | $(SIGNOFF_OUT)/hqm_port-b0.pass
 SIGNOFF_RUN_JOBS = $(if $(filter 1,$(SIGNOFF_TOPS_TOGETHER)),7,$(SIGNOFF_JOBS))
 ifneq ($(SIGNOFF_TOPS_TOGETHER),1)
+$(SIGNOFF_OUT)/hqm.pass: | $(SIGNOFF_OUT)/hqm_port-b0.pass
 $(SIGNOFF_OUT)/hqm-b0.pass: | $(SIGNOFF_OUT)/hqm.pass
 endif
 
