@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, and R22 from a later probe of the workload run. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, R22 from a later probe of the workload run, and R23 from the mutant check of the B0 top. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - major
      - The specification now gives 13 and 14 by phase, and allows no lane stage. The design meets the limit with no margin in the late phase. The workload run sends each pair in both phases, fails if a pair misses either phase, and reports the worst crossing.
      - Workload run (``bench_idle_latency_cycles`` 14, the limit). The top's sign-off plants one more register ahead of the egress FIFO as a fault, and the run fails on it at 15; the earlier run, which met the early phase only, passed that copy.
+   * - R23
+     - Control mutant 106 of the B0 top, in which word 1 of entry 0 of one port's input FIFO loads on every cycle while the write pointer is at 0, survived. It can only corrupt a header when all five entries are held and the pointer has come round to the oldest one. On A0 the ``murphi`` run fills the FIFO, since the enqueue waits at every conflict. On B0 a header is popped every third slot under sustained conflicts, which equals the credit loop from a pop to the next word 1, so no run held five complete headers.
+     - minor
+     - None in the design. The ``conflict`` run gained a part that fills each port's input FIFO under sustained conflicts and rewrites the arrivals' class configuration, whose admission hold stretches some B0 waits past the credit loop. It is part of that run because sign-off allows a bench at most twelve runs.
+     - Bench run conflict on A0 and B0. The mutant check of ``hqm-b0`` catches mutant 106 in it, and a copy with the fault on every port fails it. On B0 the FIFO fills only 2 to 18 times per port with the bench's seed (a probe outside the bench), so the margin rests on random bus timing.

@@ -177,3 +177,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 1,336 tracks, accepted
      - 0
      - layouts byte-identical to ``release-1`` and ``eco-b0-1``
+   * - ``top-account-1``
+     - both, A0
+     - analysis of the routed levels, no layout built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 51,792 cells: 23,196 synthesized, 14,164 lane repeaters, 6,125 hold, 3,832 port, 3,964 repair, 503 clock; lanes 51% of the top's power (estimate)
