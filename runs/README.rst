@@ -186,3 +186,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 
      - 
      - top 51,792 cells: 23,196 synthesized, 14,164 lane repeaters, 6,125 hold, 3,832 port, 3,964 repair, 503 clock; lanes 51% of the top's power (estimate)
+   * - ``release-1.1``
+     - both, A0 and B0
+     - ``make -j2 signoff`` from a clean checkout, SIGNOFF PASS for all four configurations, tops side by side
+     - A0 +126.8, +16.9; B0 +23.2, +17.1
+     - 0
+     - A0 +11.2, +8.6; B0 +11.2, +8.6
+     - 1,336 tracks, accepted
+     - 0
+     - layouts byte-identical to a rebuild of ``release-1.0``'s scripts; idle latency 14 in both slot phases; 107 minutes
