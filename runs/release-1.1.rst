@@ -201,4 +201,4 @@ Not run or not judged
 - DRC ran on a drawn subset of windows at each level, as the sign-off command draws them: 42 of the partition's 210 windows and 509 of the top's 2,541, for A0 and B0.
 - Global route of the top still overflows the adjusted capacity in the strip (R8, pending). The router closes it with no violation.
 - The free-cell proof assumes that a dequeue reads only a cell in use, which is not proved on the RTL (R21).
-- The account of the top's cells and power (``runs/top-account-1.rst``) was measured on a rebuild of the same layouts in another checkout, not in this run's build.
+- The account of the top's cells and power (``runs/top-account-1.rst``) was measured on a rebuild of the same layouts in another checkout, not in this run's build. Its power adds up to this run's figures.

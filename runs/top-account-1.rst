@@ -31,7 +31,7 @@ Every step fails on a missing input, an unread report or an unmatched count. We 
 Top
 ---
 
-Power is at the typical corner in the workload run of the bench as committed in ``3b9d825``, which measures both slot phases (the checkout also held an uncommitted bench run of its own, which the workload run does not call). It is an estimate. Leakage is in uW, the rest in mW.
+Power is at the typical corner in the workload run of the bench as committed in ``3b9d825``, which measures both slot phases. The workload run is unchanged from there to ``release-1.1``, and the figures add up to that release's: 30.64 mW for the top's own cells and eight partitions at 32.33 mW make its 289.29 mW. It is an estimate. Leakage is in uW, the rest in mW.
 
 .. list-table:: ``hqm``, cells by class
    :header-rows: 1
@@ -490,7 +490,7 @@ Not run or not measured
 -----------------------
 
 - Power rests on the typical corner and on the SRAMs' typical-only views, and is an estimate. The activity comes from a run without cell delays, so glitches are left out. The partitions' own power is not in the top's figures.
-- This workload run is not the release's. It measures both slot phases, and the top's own power is 30.64 mW against about 32.36 mW in ``release-1.0`` (292.61 mW for the block less eight partitions at 32.53 mW). The partition gives 32.33 mW against 32.53 mW.
+- The workload run is ``release-1.1``'s, not ``release-1.0``'s. It measures both slot phases, and the top's own power is 30.64 mW against about 32.36 mW in ``release-1.0`` (292.61 mW for the block less eight partitions at 32.53 mW). The partition gives 32.33 mW against 32.53 mW.
 - The power of the upsizing is not split from the classes, because the activity and parasitics exist only for the final database. The resizing table gives its cells and area.
 - The hold figures come from the flow's own extraction at FF, not from sign-off's run. The cells counted as removable are estimates in proportion to delay, and no repair was run to confirm them.
 - No layout was built, and none of the plan's changes was tried.
