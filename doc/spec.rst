@@ -473,9 +473,128 @@ Utilization is counted over cells, taps and macros in the core, and is held with
 Strip
 ~~~~~
 
-Over the partitions the top has only M7, which runs north to south, so the lanes and the register bus run east and west in the strip on M4 and M6. M2 is left to the cells. At pitches of 48 nm (M4) and 64 nm (M6) the strip offers 20.8 + 15.6 = 36.4 tracks per um, 1,820 tracks in 50 um, of which about 1,370 remain after the power grid. A cut beside the centre carries four lanes of 278 bits (1,112 nets), the register bus both ways (about 90), and the requests, tap selects and credits (about 50), about 1,250 nets in all, which would fill 34 um at full track use. The margin over the usable tracks is only about 10%. The strip is therefore checked at the top's first global route before anything else, and the floorplan refuses a strip under 45 um.
+The strip runs the full length of the die north of the partitions, 49.4 um high (y = 149.0 to 198.4 um). Over the partitions the top routes only on M7, which runs north to south, so everything that travels east or west does it in the strip.
 
-Global routing holds back a quarter of every layer's tracks (the adjustment 0.25 on M2 to M7), the kit's usual share for pin access, via landing and the detailed router's own losses. The top keeps that figure on every layer, since the strip's M4 also carries the partitions' north pins and the losses of each layer have not been measured apart. At that capacity the strip's south band overflows above the end channels and the centre (``top-route-4``): every lane runs into the end taps there, and the register-bus stage of ``u_port4`` sits on the busiest cut. The detailed router closes the overflow, and the finding stays open.
+What crosses it
+^^^^^^^^^^^^^^^
+
+Each lane starts at its stream's launch register in the middle third and runs both ways to the end taps, so a cut anywhere between tap 0 and tap 7 carries each lane exactly once, 4 x 278 = 1,112 nets. A cut also carries the register bus (about 90 nets between two stages), the allocator's requests, tap selects and credits, the scan chains, the reset pipeline and the repair's buffers on them. Counted from the pins of each net in a placement of this structure, these other nets number 84 to 418 a cut, the most beside the centre, where the register-bus stage of ``u_port4`` and the allocator sit.
+
+Bands
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Cells
+   * - North
+     - 179.1 to 198.4
+     - skid buffers and launch registers under their pin groups (middle third)
+   * - Middle
+     - 169.5 to 179.1
+     - allocator
+   * - South
+     - 150.1 to 169.5
+     - tap and register-bus stage of each slice, over their partition
+   * - Repeater columns
+     - 150.1 to 198.4, a few um wide
+     - lane repeaters
+
+The lanes have no band of their own. Each lane bit keeps one height from its launch register to its end taps, and the 1,112 heights are spread evenly over the strip (rank 4 x bit + stream, from south to north). The lanes thus take every M4 and M6 track of the strip, over the ingress buffers and the taps alike, and a bit needs no jog between two repeaters. The taps are reached by drops on M5 from the lane above them, and the end taps by the same drops at the ends of the lanes, so the lanes never crowd into the taps' band to reach them.
+
+Every other net of the strip that touches neither a port, a partition nor a clock pin is held to M2 and M3, where the cells' own wiring is. M4 and M6 are then left to the lanes, the register bus, the allocator's long nets and the clock tree. The lanes themselves are not held to M4 and M6: with their drops they need some M2 where the cells leave it free, and we expect about three quarters of their length on M4 and M6.
+
+Repeaters
+^^^^^^^^^
+
+The best repeater spacing of a layer is ``l = sqrt(2 Rd (Cp + Cin) / (r c))``, with the buffer's drive resistance ``Rd``, its own load ``Cp`` and input capacitance ``Cin`` taken from the SS Liberty at 40 ps input slew, and the kit's wire values ``r`` and ``c`` for the layer:
+
+.. list-table:: Best spacing at SS
+   :header-rows: 1
+
+   * - Buffer
+     - M4 (20.3 ohm/um, 0.189 fF/um)
+     - M6 (11.9 ohm/um, 0.176 fF/um)
+     - Input capacitance (fF)
+   * - ``BUFx4`` RVT
+     - 153 um, 937 ps/mm
+     - 208 um, 754 ps/mm
+     - 0.51
+   * - ``BUFx6f`` LVT
+     - 113 um, 631 ps/mm
+     - 153 um, 495 ps/mm
+     - 1.16
+   * - ``BUFx12f`` LVT
+     - 113 um, 571 ps/mm
+     - 153 um, 432 ps/mm
+     - 2.26
+
+The buffers have two stages, so the model's delays per mm are higher than routed timing gives. We use it for the spacing and check delay at placement. The longest lane runs about 750 um (stream 0 to tap 7, stream 3 to tap 0). At ``BUFx4``'s 937 ps/mm it would take about 700 ps of the 1,111 ps period, too little room for the tap's select and the clock. ``BUFx6f`` LVT comes within 10% of ``BUFx12f``'s delay at half its input capacitance and internal power, so it is the lane repeater.
+
+The repeaters stand in columns at fixed positions from the die centre, every 113 um for bits whose index modulo 9 is 4 or more (616 bits, meant for M4) and every 153 um for the others (496 bits, meant for M6). A bit gets one repeater in each column that its branch passes, at its own height, and none nearer to its launch register than a third of the spacing. A launch repeater beside each launch register drives both branches, because the register alone would drive both first segments with several hundred ps of slew. A column holds at most 616 repeaters, about six to a row. With an average span of 0.9 mm a bit, we expect 1,112 launch repeaters and about 7,100 in the columns, against 14,164 repeaters in ``release-1.1``. Each segment drives the select gates of the taps under it. The flow places the lane repeaters after global placement, and every later repair leaves the lane nets and repeaters as they are.
+
+Taps and register bus
+^^^^^^^^^^^^^^^^^^^^^
+
+Each tap stands in the south band over its partition. Its select gates take their lane bits from drops on M5, and its registers drive the ``xin_*`` pins straight below. The register-bus stage of a slice sits in the same band next to its partition's ``rb_*`` pins. Stage 4 stands over ``u_port4`` at the centre, on the busiest cut, and its hops are among the long nets on M4 and M6.
+
+Power grid in the strip
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every via stack from an M2 rail up to an M5 strap takes one M4 track. With the VDD and VSS straps in pairs every 10.8 um, a strap column loses a fifth of its M4 tracks (``top-route-4``). The M5 straps now alternate, VDD and VSS, each net every 21.6 um, so that a column loses a tenth and each rail reaches a strap of its own net within 10.8 um. The M6 straps stay every 5.4 um, so that an M5 strap carries current at most 2.7 um, but are 0.16 um wide instead of 0.288, which frees about 45 M6 tracks in the strip.
+
+Track budget
+^^^^^^^^^^^^
+
+Capacity is what global routing may use: the tracks in the strip's height, less those under supply straps, with a quarter held back, as the flow declares.
+
+.. list-table:: Tracks across one cut of the strip
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Under supply
+     - Usable at 75%
+     - At an M5 strap column
+     - Planned use
+   * - M2
+     - 1,281
+     - 179 (rails)
+     - 826
+     - 826
+     - the cells' wiring, 84 to 418 other nets, some lane length
+   * - M4
+     - 1,030
+     -
+     - 772
+     - 695
+     - lanes, register bus, allocator
+   * - M6
+     - 772
+     - about 60
+     - about 535
+     - about 535
+     - lanes
+   * - M4 and M6
+     -
+     -
+     - 1,307
+     - 1,230
+     - 1,112 lane bits and about 140 long nets
+
+At a strap column the lanes and the long nets need about 1,250 of the 1,230 tracks of M4 and M6 if none of them took M2, so the plan counts on a share of the lanes on M2, which the other nets leave free by keeping to the cells' wiring. With the old grid the same cut has 618 + 500 = 1,118 tracks, less than the lanes alone. The budget is judged at the top's first global route and after the repair's incremental route, with the strip map, before detailed routing.
+
+Stage delay and hold
+^^^^^^^^^^^^^^^^^^^^
+
+At SS a repeater stage of 113 um on M4 with its tap drops takes about 70 to 100 ps. The longest lane then has the launch register (80 ps), the launch repeater (50 ps), six column repeaters (about 450 ps) and the tap's select (about 120 ps) ahead of the tap register's setup, about 700 ps against 1,045 ps. At FF the shortest path into a tap register runs from its own stream's launch register to the nearest tap through the launch repeater and the select gates, well over the 8 ps hold uncertainty without a hold cell.
+
+IR with the repeaters in columns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A column of up to 616 repeaters is the densest load in the strip. Its rails reach a strap of their own net within 10.8 um instead of 5.4 um, which raises a rail's own drop about fourfold, to an estimated 0.2% at that density. The narrower M6 straps carry at most 5.4 um to an M7 strap. With 40% fewer repeaters the strip draws less current than in ``release-1.1``, whose top read 0.92% against the 1.5% of the top.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -511,13 +630,18 @@ Both sides of the partition boundary are registered. The partition's constraints
 
    * - Ports
      - Budget (ps)
+     - Earliest arrival (ps)
      - Reason
    * - ``xin_*``, ``rb_*``
      - 667
+     - 20
      - 60% of the period, the tap and register-bus stage sit beside the partition
    * - ``eg_*``
      - 484
+     - 0
      - the top's 444 plus 40 for the wire from the partition edge to the die edge
+
+The earliest arrival at ``xin_*`` and ``rb_*`` is the minimum input delay that the partition's hold repair works against. Their drivers are the tap registers and register-bus stages in the strip, each through one or two inverters. In the routed top of ``release-1.1`` the earliest of them (``u_port0/xin_data[235]``, a tap register and one inverter) arrives at FF as late as a minimum input delay of 39.7 ps would have it, in flat timing with the top's clock. The partition takes 20 ps of that and leaves the other half for another placement of the strip and for the skew between a tap register and the partition's registers. At 0 ps, the partition's flow added 907 hold buffers on these inputs for a delay that the strip already gives. The top's sign-off checks the same arrival against the partition's fast view, and flat timing checks it register to register, so a placement that comes in earlier fails there.
 
 ``eg_ready`` shares the ``eg_*`` budget although it drives logic inside the partition in the same cycle. The top drives it from its port through one buffer, and the first routed top missed hold on it by 9.6 ps at FF, so the partition's flow repairs its hold against an arrival 25 ps before the budget.
 
@@ -555,6 +679,8 @@ The hold margin of the flow's repair comes from these measured differences:
      - ``top-signoff-2``
 
 The partition repairs hold to 10 ps after the tree and again on the global routes, which covers the largest loss. At the top the routed clock nets arrive 55 to 80 ps later at FF than the placement estimate has them, unevenly over the die and not at all on the short ``axi_clk`` tree, so the top repairs hold once, on the global routes, to 10 ps, and again on the extracted routes to 5 ps. B0 takes no reserve from this margin, because its ECO repairs the hold of the paths that it changes on the routed database.
+
+Both levels repair only the ends that miss the margin. A repair that also padded ends already within it left the top's ingress data ports 18 to 50 ps above the margin at FF and resized 338 of their input buffers into hold cells, about 2,700 hold cells more at the top than the misses needed (``top-account-1``).
 
 Power
 ~~~~~
