@@ -32,7 +32,10 @@ set at_clk [at_mean_arrival clk]
 # Both sides are registered and the top's stages sit in the strip above, so 60% of the period is left outside.
 set strip_inputs [get_ports -filter "direction == input" {rst_n xin_* rb_*}]
 set_input_delay {*}$at_clk -max 667 $strip_inputs
-set_input_delay {*}$at_clk -min 0 $strip_inputs
+set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+# The strip drives these from registers through one or two inverters. In the routed top the earliest
+# arrives as late as 39.7 ps of input delay would have it at FF; half of that is taken here.
+set_input_delay {*}$at_clk -min 20 [get_ports -filter "direction == input" {xin_* rb_*}]
 set strip_outputs [get_ports -filter "direction == output" {xin_* rb_*}]
 set_output_delay {*}$at_clk -max 667 $strip_outputs
 set_output_delay {*}$at_clk -min 0 $strip_outputs

@@ -32,7 +32,8 @@ set at_clk [at_mean_arrival clk]
 # The functional budgets in ps, so that no port is left without a delay while shifting.
 set strip_inputs [get_ports -filter "direction == input" {rst_n xin_* rb_*}]
 set_input_delay {*}$at_clk -max 667 $strip_inputs
-set_input_delay {*}$at_clk -min 0 $strip_inputs
+set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+set_input_delay {*}$at_clk -min 20 [get_ports -filter "direction == input" {xin_* rb_*}]
 set strip_outputs [get_ports -filter "direction == output" {xin_* rb_*}]
 set_output_delay {*}$at_clk -max 667 $strip_outputs
 set_output_delay {*}$at_clk -min 0 $strip_outputs

@@ -20,8 +20,8 @@ $(TOP)/floorplan.odb $(TOP)/floorplan.def &: build/stamps/floorplan-top.sum $(TO
 # PLACEMENT
 # Scan flops are swapped in, placed, stitched by location, repaired and legalized in one stage,
 # followed by a global route for the strip's congestion.
-STAMP_FILES_place-top = $(TOP)/floorplan.odb flow/top_place.tcl flow/top_scan.tcl $(TOP_LAYOUT_SETTINGS) \
-  tools/hooks/top_place_settings.tcl \
+STAMP_FILES_place-top = $(TOP)/floorplan.odb flow/top_place.tcl flow/top_scan.tcl flow/top_lanes.tcl $(TOP_LAYOUT_SETTINGS) \
+  tools/hooks/top_place_settings.tcl tools/hooks/strip_net_layers.tcl \
   constraints/hqm.func.sdc $(PORT_SLOW_LIB)
 STAMP_WORDS_place-top = $(PNR) flow/top_place.tcl $(PNR_VERSION)
 $(TOP)/place.odb $(TOP)/place.def $(TOP)/place.v &: build/stamps/place-top.sum $(TOP)/floorplan.odb $(PORT_SLOW_LIB)
@@ -54,7 +54,8 @@ $(TOP)/cts.odb $(TOP)/scan_chains_cts.txt &: build/stamps/cts-top.sum $(TOP)/pla
 # Global route (its overflow reported), repair on its wires, detailed route, fill and the router's check.
 route-top: $(TOP)/route.odb
 
-STAMP_FILES_route-top = $(TOP)/cts.odb flow/top_route.tcl tools/hooks/routed_repair.tcl $(TOP_STAGE_FILES)
+STAMP_FILES_route-top = $(TOP)/cts.odb flow/top_route.tcl tools/hooks/hold_repair.tcl tools/hooks/routed_repair.tcl \
+  $(TOP_STAGE_FILES)
 STAMP_WORDS_route-top = $(PNR) flow/top_route.tcl $(PNR_VERSION)
 $(TOP)/route.odb: build/stamps/route-top.sum $(TOP)/cts.odb
 	$(PNR) flow/top_route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
@@ -81,7 +82,7 @@ $(TOP)/reports/strip_map.png: $(STRIP_MAP_FILES) flow/strip_map.py flow/channel_
 # and only their nets routed again.
 eco-top: $(TOP)/eco.odb
 
-STAMP_FILES_eco-top = $(TOP)/route.odb flow/top_eco.tcl $(TOP_STAGE_FILES)
+STAMP_FILES_eco-top = $(TOP)/route.odb flow/top_eco.tcl tools/hooks/hold_repair.tcl $(TOP_STAGE_FILES)
 STAMP_WORDS_eco-top = $(PNR) flow/top_eco.tcl $(PNR_VERSION)
 $(TOP)/eco.odb: build/stamps/eco-top.sum $(TOP)/route.odb
 	$(PNR) flow/top_eco.tcl > $(TOP)/eco.log 2>&1 || { tail -30 $(TOP)/eco.log; exit 1; }

@@ -20,49 +20,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# LANE REPEATERS
-# Placement leaves the repeaters of every lane bit at the same stations,
-# about 80 um apart, in knots of several hundred cells a few microns high,
-# and every lane wire enters and leaves a knot on the same rows. The
-# repeaters of each bit are moved to a height of their own, one of
-# lane_levels across the strip, so that the lanes spread over all of its
-# tracks, and are then legalized.
-set lane_levels 16
-set launch_pattern {^g_ingress\[([0-9]+)\]\.u_ingress\.launch\[([0-9]+)\]}
 set partition_top 0
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
   }
 }
-set level_low [expr {$partition_top + [ord::microns_to_dbu 2.0]}]
-set level_step [expr {([[$block getCoreArea] yMax] - [ord::microns_to_dbu 2.0] - $level_low) / $lane_levels}]
-set lane_repeaters 0
-foreach inst [$block getInsts] {
-  if {![regexp $launch_pattern [string map {\\ {}} [$inst getName]] -> stream bit]} {
-    continue
-  }
-  set level [expr {($bit * 4 + $stream) % $lane_levels}]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUFx* [[$load getMaster] getName]]} {
-        continue
-      }
-      $load setLocation [lindex [$load getLocation] 0] [expr {int($level_low + $level * $level_step)}]
-      incr lane_repeaters
-      lappend nets [[$load findITerm Y] getNet]
-    }
-  }
-}
-puts "lane repeaters moved: $lane_repeaters"
 
 # REGISTER-BUS STAGES
 # Each stage's registers are drawn west, towards the stage before, and lie

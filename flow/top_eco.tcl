@@ -62,6 +62,11 @@ dict for {net_name load} $limit_nets {
   set to [$load getBBox]
   set location [list [ord::dbu_to_microns [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]] \
     [ord::dbu_to_microns [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]]]
+  # A lane net that the flow fixed in place is buffered like any other here.
+  if {[[$block findNet $net_name] isDoNotTouch]} {
+    unset_dont_touch [get_nets $net_name]
+    unset_dont_touch [get_cells [[$driver getInst] getName]]
+  }
   insert_buffer -net $net_name -buffer_cell $eco_buffer -location $location -buffer_name eco_limit -net_name eco_limit
 }
 puts "eco: [dict size $limit_nets] nets over a slew or capacitance limit buffered"
@@ -72,7 +77,8 @@ puts "eco: [dict size $limit_nets] nets over a slew or capacitance limit buffere
 unset_case_analysis [get_ports scan_en]
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0 -hold_missed_only
+source tools/hooks/hold_repair.tcl
+repair_hold_misses 0
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 

@@ -339,7 +339,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $strap5_width -spacing $strap5_spacing -pitch $strap5_pitch -offset $strap5_offset
+add_pdn_stripe -grid top -layer M5 -nets VDD -width $strap5_width -pitch [expr {2 * $strap5_pitch}] -offset $strap5_offset
+add_pdn_stripe -grid top -layer M5 -nets VSS -width $strap5_width -pitch [expr {2 * $strap5_pitch}] \
+  -offset [expr {$strap5_offset + $strap5_pitch}]
 add_pdn_stripe -grid top -layer M6 -width $strap6_width -spacing $strap6_spacing -pitch $strap6_pitch -offset $strap6_offset
 add_pdn_stripe -grid top -layer M7 -width $strap7_width -spacing $strap7_spacing -pitch $strap7_pitch -offset $strap7_offset
 add_pdn_connect -grid top -layers {M1 M2}

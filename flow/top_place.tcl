@@ -62,6 +62,9 @@ if {[lindex $chains 0 1] ne "axi_clk"} {
 }
 global_connect
 
+# LANES
+source [file join [file dirname [info script]] top_lanes.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -62,21 +62,23 @@ puts "global route done after [expr {[clock seconds] - $start}] s"
 # TIMING REPAIR
 # Setup again and hold for the first time on the global routes, with
 # scan_en freed for the hold repair, and the routes of the changed nets
-# redone. Each ingress input reaches four word registers, clocked behind
-# their gates up to 70 ps after the mean arrival that the input budget
-# counts from. The kit's delay cells are freed for the hold repair: plain
-# buffers took 9,400 cells, ran into the repair's cap and cost 170 ps of
-# setup. Design rules were repaired after the tree: a second
-# pass here sharpened the edges of 13,000 nets near the partitions with
-# 24,500 buffers and cost the lanes 500 ps.
+# redone. Setup is repaired without threshold swaps: with them, 13,000
+# cells of paths that met were resized here and SLVT rose from 4.5% to
+# 12.8%. Each ingress input needs 35 to 50 ps of hold delay at FF, most
+# of it the 5% OCV on the 270 ps of clock latency. The kit's delay cells
+# are freed for the hold repair: plain buffers took 9,400 cells, ran into
+# the repair's cap and cost 170 ps of setup. Design rules were repaired
+# after the tree: a second pass here sharpened the edges of 13,000 nets
+# near the partitions with 24,500 buffers and cost the lanes 500 ps.
 set route_setup_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 unset_case_analysis [get_ports scan_en]
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+source tools/hooks/hold_repair.tcl
+repair_hold_misses $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -30,12 +30,12 @@ sdc = ["constraints/hqm_port.shift.sdc"]
 # crossbar tap and the register-bus stage sit next to it in the strip.
 [[timing.port]]
 name = "xin_*"
-input_ns = [0.0, 0.667]
+input_ns = [0.020, 0.667]
 output_ns = [0.0, 0.667]
 
 [[timing.port]]
 name = "rb_*"
-input_ns = [0.0, 0.667]
+input_ns = [0.020, 0.667]
 output_ns = [0.0, 0.667]
 
 # The top's egress budget plus the short wire from the partition edge to the die edge.

@@ -64,14 +64,15 @@ set centre_pins {clk rst_n scan_en}
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
+# Each M5 strap drops a via stack to every rail of its net, which takes an M4
+# track. VDD and VSS straps alternate, each net every 21.6 um, so that a strap
+# column costs the lanes the M4 tracks of one net's rails only. Each rail still
+# meets a strap of its net within 10.8 um.
 set strap5_width 0.12
-set strap5_spacing 0.072
-# Each M5 strap drops a via stack to every rail, which cuts M3 and M4 in the strip.
-# At 21.6 um the rails between the stacks gave 2.6% of static drop under the
-# ingress buffers and up to 0.9% over the taps, against 1.5%.
 set strap5_pitch 10.8
 set strap5_offset 0.3
-set strap6_width 0.288
+# 0.16 um, not 0.288, to leave the lanes about 45 more M6 tracks in the strip.
+set strap6_width 0.16
 set strap6_spacing 0.096
 # Every 5.4 um, so that the M5 straps carry each rail's current at most 2.7 um.
 # At 10.8 um the flow's own analysis, at a uniform activity, read 1.37% of drop
@@ -103,3 +104,20 @@ set top_scan_chains 24
 # Hold is repaired to this margin on the global routes, as in the partition,
 # and to the routed repair's own margin on the extracted routes.
 set hold_margin 10
+
+# LANES
+# BUFx6f LVT at the best spacing for M4 and M6 at SS (specification, "Strip");
+# four bits in nine are meant for M6, and their columns sit half a spacing off
+# the centre, so that no column takes both layers' repeaters.
+set lane_launch_pattern {^g_ingress\[([0-9]+)\]\.u_ingress\.launch\[([0-9]+)\]}
+set lane_bit_count 1112
+set lane_repeater_cell BUFx6f_ASAP7_75t_L
+set lane_spacing {M4 113.0 M6 153.0}
+set lane_column_offset {M4 0.0 M6 0.5}
+set lane_m6_period 9
+set lane_m6_bits 4
+set lane_edge 1.5                  ;# lane heights kept this far inside the strip
+
+# STRIP NETS
+set strip_net_layers M2-M3
+set strip_edge_rows 4.0            ;# nets with a pin this close to the partitions stay free
