@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, R22 from a later probe of the workload run, and R23 from the mutant check of the B0 top. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, R22 from a later probe of the workload run, and R23 from the mutant check of the B0 top. R24 to R31 come from a review of the strip's new structure (specification, "Strip"), by a reviewer who had only the requirements and that plan. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None in the design. The ``conflict`` run gained a part that fills each port's input FIFO under sustained conflicts and rewrites the arrivals' class configuration, whose admission hold stretches some B0 waits past the credit loop. It is part of that run because sign-off allows a bench at most twelve runs.
      - Bench run conflict on A0 and B0. The mutant check of ``hqm-b0`` catches mutant 106 in it, and a copy with the fault on every port fails it. On B0 the FIFO fills only 2 to 18 times per port with the bench's seed (a probe outside the bench), so the margin rests on random bus timing.
+   * - R24
+     - The plan's lane budget (80 + 50 + 450 + 120 = 700 ps against 1,045 ps) left out the setup time, 5% OCV, the skew between a launch register and a tap 750 um away, a share of the lanes on M2 and a launch stage that drove both first segments, up to 2 x 4/3 spacings. Recomputed, the longest lane keeps +92 ps on M4 alone and misses by up to 137 ps with a quarter of its length on M2. The first routed top of the plan had 32 launch-stage nets of about 306 um over the 320 ps slew limit, up to 642 ps.
+     - major
+     - The budget is written term by term with the skew. The launch repeater now drives both branches only up to the nearest column on each side, one spacing in all, and stands at the bit's height. Residual slew on a lane net is buffered by the routed ECO stage like any other net.
+     - Timing of the paths from the launch registers to taps 0 and 7 at placement, on the global routes and on the extracted routes (``top-strip-1``), and sign-off's slack and electrical checks of the top.
+   * - R25
+     - The track budget at a strap column was optimistic. Beside a wide strap M6 needs 72 nm of spacing, so the ten 0.16 um pairs still cover about 95 tracks (usable about 508, not 535). The rails lie every 0.27 um and meet the 48 nm M4 tracks only every 2.16 um, so each off-track via stack blocks two M4 tracks, and a column of one net loses 16% to 18% of M4 (about 640 usable, not 695). M4 and M6 then give about 1,150 tracks against about 1,250 nets.
+     - major
+     - The budget is corrected: about 100 nets take M2 at each strap column, which the other nets leave free by keeping to M2 and M3 locally (about 560 of 823 M2 tracks beside the centre).
+     - The top's first global route and the route after the repair (``top-strip-1``), and the strip map.
+   * - R26
+     - A column of six ``BUFx6f`` a row at full-rate random data draws about 27 uA a row. With the rails meeting a strap of their net only every 21.6 um, the rail drop midway is about 0.6%, with about 0.2% more in the straps, about 0.8% of the top's 1.5% before the M7 straps and pins. Fewer repeaters lower the lanes' switched capacitance by only about 7%, since most of it is wire.
+     - major
+     - The estimate is in the specification. Sign-off's static IR check with the workload run's activity decides; a short VDD and VSS strap pair through each column is the change held in reserve.
+     - Sign-off's ir check of the top (``top-strip-1``, ``release-1.2``).
+   * - R27
+     - The 20 ps earliest arrival at ``xin_*`` and ``rb_*`` rests on one layout, and its 19.7 ps of margin is less than the 25 ps spread of the routed clock arrival at FF. A strip placed with its tap registers clocked earlier would fail hold at the partition pins after the partition is hardened.
+     - major
+     - The top's hold repair works on the paths into the partition pins against the partition's fast view, so such a placement gets its hold cells at the top. The specification says so.
+     - The top's sign-off hold at the partition pins against the fast view, and flat hold at FF (``release-1.2``).
+   * - R28
+     - Launch registers stand in the north band, but lane heights span the whole strip, so about 60% of the lanes started their first stage with a vertical run of up to 48 um.
+     - minor
+     - The launch repeater stands at the bit's height straight above or below its register, and the vertical run is on the register's short net.
+     - Placement of ``top-strip-1``.
+   * - R29
+     - Heights by rank 4 x bit + stream with four bits in nine on M6 put 20 M4 bits into 0.89 um (18.5 M4 tracks) and 16 M6 bits into 0.71 um (11 M6 tracks), so a bit could not keep its height on its layer.
+     - minor
+     - The bits of each layer are spread over the strip on their own and the two layers interleave.
+     - Placement of ``top-strip-1``.
+   * - R30
+     - Every bit spans about 1.03 mm (tap 0 to tap 7), not 0.9 mm, so about 8,000 column repeaters are to be expected, not 7,100. With both layers' columns counted from the die centre, the centre column would hold all 1,112 bits.
+     - minor
+     - The count is corrected and the M6 columns sit half a spacing off the M4 columns.
+     - Lane repeater count of ``make account-top`` (``top-account-2``).
+   * - R31
+     - Editorial: the egress band holds eight rows, not four; the strip is 49.4 um, not 50; M2 has 183 rail tracks (823 usable); ``BUFx6f`` is 15% slower than ``BUFx12f`` on M6; a point load doubles a rail's drop rather than quadrupling it.
+     - minor
+     - Corrected in the specification.
+     - None, a change of text only.

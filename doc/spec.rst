@@ -425,10 +425,10 @@ Outline
 
 The die is a 6:1 rectangle with ingress on the north edge, each egress stream on the south edge under its partition, and AXI4-Lite at the west end.
 
-- A north strip, the full length and 50 um high, holds the four skid buffers under their pin groups in the middle third, the allocator at the centre, and the eight taps and register-bus stages.
+- A north strip, the full length and 49.4 um high, holds the four skid buffers under their pin groups in the middle third, the allocator at the centre, and the eight taps and register-bus stages.
 - An AXI region of 30 um at the west end holds the AXI slave and the root of the register bus.
 - The eight partitions sit in one row under the strip, with plain 10 um channels between them that hold no top cells.
-- An egress band of 2.16 um between the south core edge and the partitions holds four rows for the egress port buffers. Every switching port of the top needs a buffer of its own, and with the partitions flush with the core edge the 2,240 egress ports had none (first routed top).
+- An egress band of 2.16 um between the south core edge and the partitions holds eight rows for the egress port buffers. Every switching port of the top needs a buffer of its own, and with the partitions flush with the core edge the 2,240 egress ports had none (first routed top).
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -531,9 +531,9 @@ The best repeater spacing of a layer is ``l = sqrt(2 Rd (Cp + Cin) / (r c))``, w
      - 153 um, 432 ps/mm
      - 2.26
 
-The buffers have two stages, so the model's delays per mm are higher than routed timing gives. We use it for the spacing and check delay at placement. The longest lane runs about 750 um (stream 0 to tap 7, stream 3 to tap 0). At ``BUFx4``'s 937 ps/mm it would take about 700 ps of the 1,111 ps period, too little room for the tap's select and the clock. ``BUFx6f`` LVT comes within 10% of ``BUFx12f``'s delay at half its input capacitance and internal power, so it is the lane repeater.
+The buffers have two stages, so the model's delays per mm are higher than routed timing gives. We use it for the spacing and check delay at placement. The longest lane runs about 750 um (stream 0 to tap 7, stream 3 to tap 0). At ``BUFx4``'s 937 ps/mm it would take about 700 ps of the 1,111 ps period, too little room for the tap's select and the clock. ``BUFx6f`` LVT is 10% (M4) to 15% (M6) slower than ``BUFx12f`` at half its input capacitance and internal power, and the lanes have the time, so it is the lane repeater.
 
-The repeaters stand in columns at fixed positions from the die centre, every 113 um for bits whose index modulo 9 is 4 or more (616 bits, meant for M4) and every 153 um for the others (496 bits, meant for M6). A bit gets one repeater in each column that its branch passes, at its own height, and none nearer to its launch register than a third of the spacing. A launch repeater beside each launch register drives both branches, because the register alone would drive both first segments with several hundred ps of slew. A column holds at most 616 repeaters, about six to a row. With an average span of 0.9 mm a bit, we expect 1,112 launch repeaters and about 7,100 in the columns, against 14,164 repeaters in ``release-1.1``. Each segment drives the select gates of the taps under it. The flow places the lane repeaters after global placement, and every later repair leaves the lane nets and repeaters as they are.
+The repeaters stand in columns at fixed positions from the die centre, every 113 um for bits whose index modulo 9 is 4 or more (616 bits, meant for M4) and every 153 um for the others (496 bits, meant for M6). The columns of the M6 bits sit half a spacing off those of the M4 bits, so that no column holds both. A bit gets one repeater in each column that its branch passes, at its own height. A launch repeater straight above or below each launch register, at the bit's height, drives both branches up to the nearest column on each side, one spacing in all like any other stage, because the register alone would drive both first segments with several hundred ps of slew. A column holds at most 616 repeaters, about six to a row. Every bit spans about 1.03 mm from tap 0 to tap 7, so we expect 1,112 launch repeaters and about 8,000 in the columns, against 14,164 repeaters in ``release-1.1``. Each segment drives the select gates of the taps under it. The flow places the lane repeaters after global placement, and every later repair leaves the lane nets and repeaters as they are.
 
 Taps and register bus
 ^^^^^^^^^^^^^^^^^^^^^
@@ -543,7 +543,7 @@ Each tap stands in the south band over its partition. Its select gates take thei
 Power grid in the strip
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Every via stack from an M2 rail up to an M5 strap takes one M4 track. With the VDD and VSS straps in pairs every 10.8 um, a strap column loses a fifth of its M4 tracks (``top-route-4``). The M5 straps now alternate, VDD and VSS, each net every 21.6 um, so that a column loses a tenth and each rail reaches a strap of its own net within 10.8 um. The M6 straps stay every 5.4 um, so that an M5 strap carries current at most 2.7 um, but are 0.16 um wide instead of 0.288, which frees about 45 M6 tracks in the strip.
+Every via stack from an M2 rail up to an M5 strap takes one M4 track. With the VDD and VSS straps in pairs every 10.8 um, a strap column loses a fifth of its M4 tracks (``top-route-4``). The M5 straps now alternate, VDD and VSS, each net every 21.6 um, so that a column loses the tracks of one net's rails only and each rail reaches a strap of its own net within 10.8 um. The rails lie every 0.27 um and meet the M4 tracks (48 nm pitch) again only every 2.16 um, so an off-track stack's pad blocks two tracks, and a column of either net loses 16% to 18% of its M4 tracks (a pair lost about a third). The M6 straps stay every 5.4 um, so that an M5 strap carries current at most 2.7 um, but are 0.16 um wide instead of 0.288, which frees about 40 M6 tracks in the strip. With the 72 nm spacing that M6 needs beside a wide strap, the ten pairs in the strip still cover about 95 tracks.
 
 Track budget
 ^^^^^^^^^^^^
@@ -561,40 +561,42 @@ Capacity is what global routing may use: the tracks in the strip's height, less 
      - Planned use
    * - M2
      - 1,281
-     - 179 (rails)
-     - 826
-     - 826
-     - the cells' wiring, 84 to 418 other nets, some lane length
+     - 183 (rails)
+     - 823
+     - 823
+     - the cells' wiring, 84 to 418 other nets, about 100 lane bits
    * - M4
      - 1,030
      -
      - 772
-     - 695
+     - about 640
      - lanes, register bus, allocator
    * - M6
      - 772
-     - about 60
-     - about 535
-     - about 535
+     - about 95
+     - about 508
+     - about 508
      - lanes
    * - M4 and M6
      -
      -
-     - 1,307
-     - 1,230
+     - about 1,280
+     - about 1,150
      - 1,112 lane bits and about 140 long nets
 
-At a strap column the lanes and the long nets need about 1,250 of the 1,230 tracks of M4 and M6 if none of them took M2, so the plan counts on a share of the lanes on M2, which the other nets leave free by keeping to the cells' wiring. With the old grid the same cut has 618 + 500 = 1,118 tracks, less than the lanes alone. The budget is judged at the top's first global route and after the repair's incremental route, with the strip map, before detailed routing.
+At a strap column the lanes and the long nets need about 1,250 tracks of M4 and M6 against about 1,150, so about 100 of them must take M2 there. M2 has the room: beside the centre, the other nets and a quarter of the lanes would take about 560 of its 823 tracks, because the other nets keep to the cells' wiring and leave M2's long tracks free. With the old grid the same cut had 618 + 500 = 1,118 tracks on M4 and M6, less than the lanes alone. The budget is judged at the top's first global route and after the repair's incremental route, with the strip map, before detailed routing.
 
 Stage delay and hold
 ^^^^^^^^^^^^^^^^^^^^
 
-At SS a repeater stage of 113 um on M4 with its tap drops takes about 70 to 100 ps. The longest lane then has the launch register (80 ps), the launch repeater (50 ps), six column repeaters (about 450 ps) and the tap's select (about 120 ps) ahead of the tap register's setup, about 700 ps against 1,045 ps. At FF the shortest path into a tap register runs from its own stream's launch register to the nearest tap through the launch repeater and the select gates, well over the 8 ps hold uncertainty without a hold cell.
+A lane path starts at a launch register and ends at a tap register, up to 750 um away. Its data may take ``(1,111 - 33 - 12 - s) / 1.05`` ps at SS, with the 33 ps setup uncertainty, about 12 ps of setup time, 5% OCV and the clock skew ``s`` between the two registers, at most the 111 ps of the skew limit and in practice a few tens of ps. The longest lane on M4 has the launch register (about 80 ps), the launch stage and six column stages (about 100 ps each with their drops) and the tap's select (about 120 ps), about 900 ps, against 909 ps at the skew limit and about 970 ps at a skew of 40 ps. Lanes on M6 are faster, and a share on M2 is slower. The placement, the global routes and the extracted routes each report the paths from the launch registers to taps 0 and 7, and sign-off judges them.
+
+At FF the shortest path into a tap register runs from its own stream's launch register to the nearest tap through the launch repeater and the select gates, about 90 ps, against at most 16 ps of hold time and the 8 ps hold uncertainty. That holds while the skew between the two registers stays under about 65 ps.
 
 IR with the repeaters in columns
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A column of up to 616 repeaters is the densest load in the strip. Its rails reach a strap of their own net within 10.8 um instead of 5.4 um, which raises a rail's own drop about fourfold, to an estimated 0.2% at that density. The narrower M6 straps carry at most 5.4 um to an M7 strap. With 40% fewer repeaters the strip draws less current than in ``release-1.1``, whose top read 0.92% against the 1.5% of the top.
+A column of up to 616 repeaters is the densest load in the strip. Its rails reach a strap of their own net within 10.8 um instead of 5.4 um, which about doubles a rail's own drop under a column's point load. Six ``BUFx6f`` a row, each switching about 26 fF at full-rate random data, draw about 27 uA a row, and the rail then drops about 0.6% midway between two straps of its net, the narrower M6 straps and the M5 straps another 0.2%. That is about 0.8% of the top's 1.5% before the M7 straps and the supply pins. The lanes' switched capacitance is mostly wire, so 40% fewer repeaters lower it by only about 7%. Sign-off's static IR check, with the workload run's activity, decides.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -641,7 +643,7 @@ Both sides of the partition boundary are registered. The partition's constraints
      - 0
      - the top's 444 plus 40 for the wire from the partition edge to the die edge
 
-The earliest arrival at ``xin_*`` and ``rb_*`` is the minimum input delay that the partition's hold repair works against. Their drivers are the tap registers and register-bus stages in the strip, each through one or two inverters. In the routed top of ``release-1.1`` the earliest of them (``u_port0/xin_data[235]``, a tap register and one inverter) arrives at FF as late as a minimum input delay of 39.7 ps would have it, in flat timing with the top's clock. The partition takes 20 ps of that and leaves the other half for another placement of the strip and for the skew between a tap register and the partition's registers. At 0 ps, the partition's flow added 907 hold buffers on these inputs for a delay that the strip already gives. The top's sign-off checks the same arrival against the partition's fast view, and flat timing checks it register to register, so a placement that comes in earlier fails there.
+The earliest arrival at ``xin_*`` and ``rb_*`` is the minimum input delay that the partition's hold repair works against. Their drivers are the tap registers and register-bus stages in the strip, each through one or two inverters. In the routed top of ``release-1.1`` the earliest of them (``u_port0/xin_data[235]``, a tap register and one inverter) arrives at FF as late as a minimum input delay of 39.7 ps would have it, in flat timing with the top's clock. The partition takes 20 ps of that and leaves the other half for another placement of the strip and for the skew between a tap register and the partition's registers. At 0 ps, the partition's flow added 907 hold buffers on these inputs for a delay that the strip already gives. The top's hold repair covers the paths into the partition pins against the partition's fast view, so a placement of the strip that comes in earlier gets its hold cells at the top. The top's sign-off checks the same arrival against the fast view, and flat timing checks it register to register.
 
 ``eg_ready`` shares the ``eg_*`` budget although it drives logic inside the partition in the same cycle. The top drives it from its port through one buffer, and the first routed top missed hold on it by 9.6 ps at FF, so the partition's flow repairs its hold against an arrival 25 ps before the budget.
 
