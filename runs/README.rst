@@ -195,3 +195,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 1,336 tracks, accepted
      - 0
      - layouts byte-identical to a rebuild of ``release-1.0``'s scripts; idle latency 14 in both slot phases; 107 minutes
+   * - ``top-strip-1``
+     - ``hqm``
+     - the strip rebuilt to its plan, seventeen trials at global route, the last routed and checked by sign-off's timing, power and IR
+     - +17.7 (flow); sign-off slack passed
+     - 0
+     - +6.7 at FF (flow)
+     - 55 / 53 tracks
+     - 0
+     - 44,669 cells, 9,036 lane repeaters, SLVT 1.3%; IR 1.48% on VSS

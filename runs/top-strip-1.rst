@@ -236,5 +236,5 @@ Not run or not closed
 
 - The overflow stays at 55 and 53 tracks, so R8 stays in ``signoff/pending`` with this figure. The trials above are the structural attempts; none held the ends under capacity.
 - Trials a to e were stopped in detailed routing. No trial other than m went through sign-off, and the IR of trials o and p was measured only to compare the grids.
-- The lanes are not held to M4 and M6; 12% of their length is on M2.
+- The lanes are not held to M4 and M6. In trial m the account finds 18% of their wire on M2, against 25.6% in ``release-1.1`` (``top-account-2``).
 - Whole sign-off runs, the flat timing and the account are in ``release-1.2`` and ``top-account-2``.

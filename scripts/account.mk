@@ -59,3 +59,12 @@ account-port: $(ACCOUNT)/power-port/report.json
 
 $(ACCOUNT)/power-port/report.json:
 	signoff run -j 2 signoff/hqm_port.toml --only power --out $(ACCOUNT)/power-port
+
+# RELEASE TARGETS
+# Release 1.2's area and power targets, from both accounts, the top's sign-off report and its route
+# reports. Run after make account-top account-port and a whole sign-off run of hqm.
+.PHONY: release-targets
+release-targets:
+	$(PYTHON) scripts/release_targets.py --top-classes $(ACCOUNT)/top/classes.tsv --lanes $(ACCOUNT)/top/lanes.txt \
+	  --port-classes $(ACCOUNT)/port/classes.tsv --signoff-report $(SIGNOFF_OUT)/hqm/report.json \
+	  --congestion $(TOP)/reports/route_congestion.rpt --overflow $(TOP)/reports/route_overflow.rpt
