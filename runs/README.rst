@@ -204,3 +204,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 55 / 53 tracks
      - 0
      - 44,669 cells, 9,036 lane repeaters, SLVT 1.3%; IR 1.48% on VSS
+   * - ``top-account-2``
+     - both, A0
+     - analysis of the rebuilt levels (``69ae4d6``), no layout built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 44,669 cells: 23,660 synthesized, 9,053 lane repeaters, 4,238 hold, 3,817 port, 3,430 repair, 471 clock and tie; top's own power 26.04 mW against 30.64 (estimate); partition input hold buffers 382
