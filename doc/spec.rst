@@ -598,6 +598,11 @@ IR with the repeaters in columns
 
 A column of up to 616 repeaters is the densest load in the strip. Its rails reach a strap of their own net within 10.8 um instead of 5.4 um, which about doubles a rail's own drop under a column's point load. Six ``BUFx6f`` a row, each switching about 26 fF at full-rate random data, draw about 27 uA a row, and the rail then drops about 0.6% midway between two straps of its net, the narrower M6 straps and the M5 straps another 0.2%. That is about 0.8% of the top's 1.5% before the M7 straps and the supply pins. The lanes' switched capacitance is mostly wire, so 40% fewer repeaters lower it by only about 7%. Sign-off's static IR check, with the workload run's activity, decides.
 
+Outcome
+^^^^^^^
+
+In the routed top of release 1.2 the lanes hold 9,053 repeaters, 8.1 a bit, and 69% of their wire lies on M4 and M6 and 18% on M2. The top's first global route ends 55 tracks over the adjusted capacity and 53 after the repair's incremental route, on edges in the rows just above the end partitions, where every lane ends in the end taps' select gates (``top-strip-1``). The static drop on VSS reaches 1.48% under the ingress port buffers at the north edge, where the rails now meet a VSS strap only every 21.6 um.
+
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 

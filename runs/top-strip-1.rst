@@ -10,7 +10,7 @@ What decided it
 
 - Lanes held to layers. With every lane bit held to M4 and M5 or to M5 and M6 by its class, the first global route overflowed by 3,811 tracks on the old grid (trial a). With the grid changed and the strip's other nets on M2 and M3 it fell to 132 (d), but the detailed router left 73,000 to 137,000 markers after two or three passes, nearly all "same net" spacing on lane nets at their pin stacks, and those runs were stopped. Held to M4 to M7 instead (e), the lanes overflowed by 2,054 tracks: with their drops to the taps they need some M2.
 - The strip's other nets on M2 and M3. This was the change that mattered: every run with it came within 25 to 150 tracks of capacity, and without it none came under 2,000. Lanes free of any layer range then put 12% of their length on M2 (25.6% in ``release-1.1``), 37% on M4 and 37% on M6 (trial g, from its routed DEF).
-- The grid. Alternating M5 straps and 0.16 um M6 straps took about 10 to 20 tracks off the overflow against the old grid (m against n, o and p), less than the plan's budget suggested, and cost IR margin (below).
+- The grid. Alternating M5 straps and 0.16 um M6 straps took about 10 to 30 tracks off the overflow against the old grid (m against n, o and p), less than the plan's budget suggested. The alternating M5 straps cost most of the top's IR margin: sign-off's IR check read 0.59% and 0.58% on VDD and VSS with the old grid (o), 0.62% and 0.61% with paired M5 straps and the narrow M6 straps (p), and 1.08% and 1.48% in m.
 - Hold. Every trial up to f ran into the hold repair's cap of about 9,600 buffers. The repair also padded ends that already met its margin and resized port buffers into hold cells. Repairing only the ends that miss (g) took the top's hold buffers from about 10,900 to about 5,000, and to 4,238 in m.
 - Setup repair on the global routes. Its first step turned 19 failing ends into 60 to 350, because the incremental route of the changed nets moved lane and reset nets, and it then resized 2,000 to 3,600 cells. With threshold swaps allowed that raised SLVT from 1.4% to 6.4% (g). Without them (h) SLVT stayed at 1.2%. The repair's mode that changes a few cells at a time (i) resized about as many and added more cells elsewhere, so it was not kept.
 - Launch stage. In the first routed top of the committed structure, 32 launch-repeater nets of about 306 um, two first segments of up to 4/3 of a spacing each, broke the 320 ps slew limit by up to 322 ps (review R24). The launch repeater now drives both branches only up to the nearest column on each side, one spacing in all. That added about 650 repeaters. 32 regular M6 segments of about 190 um still end 30 to 90 ps over the limit, and the routed ECO stage buffers them like any other net.
@@ -176,7 +176,7 @@ Trials
 
 Trials a to l ran in a scratch copy whose lane script still kept each branch's first column a third of a spacing away from the launch register. Cells and lane repeaters are counted on the routed database, without taps and fillers, with every buffer reached from a launch register through buffers only. The account's own count comes from ``make account-top`` (``top-account-2``).
 
-Trials o and p show how far the layout moves with a small change: the same structure came out 2,300 cells and 8 points of SLVT apart, from the clock tree stage's repair. Commit ``69ae4d6`` rebuilds to the same layout each time, so the release keeps trial m.
+Trials o and p show how far the layout moves with a small change. In o the clock tree stage's repair left 3,800 more SLVT cells (9.5% in all). In p the hold repair put 2,288 hold buffers on the egress outputs, which m repaired with none: their hold at the top's ports sits near zero, so a small shift of the top's mean clock arrival against the partitions' egress registers decides it. Only m met every target of the release other than the overflow, and commit ``69ae4d6`` rebuilds to the same layout each time, so the release keeps trial m and its IR margin of 0.02% on VSS. Paired M5 straps with the narrow M6 straps are the change for the next release, once the egress outputs' hold has a margin of its own.
 
 Trial m
 -------
@@ -235,6 +235,6 @@ Not run or not closed
 ---------------------
 
 - The overflow stays at 55 and 53 tracks, so R8 stays in ``signoff/pending`` with this figure. The trials above are the structural attempts; none held the ends under capacity.
-- Trials a to e were stopped in detailed routing. No trial other than m went through sign-off, and the IR of trials o and p was measured only to compare the grids.
+- Trials a to e were stopped in detailed routing. No trial other than m went through a whole sign-off; trials o and p went through sign-off's power and IR checks only.
 - The lanes are not held to M4 and M6. In trial m the account finds 18% of their wire on M2, against 25.6% in ``release-1.1`` (``top-account-2``).
 - Whole sign-off runs, the flat timing and the account are in ``release-1.2`` and ``top-account-2``.
