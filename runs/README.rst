@@ -213,3 +213,12 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 
      - 
      - top 44,669 cells: 23,660 synthesized, 9,053 lane repeaters, 4,238 hold, 3,817 port, 3,430 repair, 471 clock and tie; top's own power 26.04 mW against 30.64 (estimate); partition input hold buffers 382
+   * - ``release-1.2``
+     - both, A0 and B0
+     - ``make -j2 signoff`` from a clean checkout of ``0dacacb``, SIGNOFF PASS for all four configurations, tops side by side
+     - A0 +137.0, +17.3; B0 +22.8, +17.3
+     - 0
+     - A0 +11.3, +5.7; B0 +11.4, +5.7
+     - 55 / 53 tracks, accepted
+     - 0
+     - top 44,669 cells, block 284.32 mW, top IR 1.48% on VSS; 101 minutes
