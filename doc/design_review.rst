@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A column of six ``BUFx6f`` a row at full-rate random data draws about 27 uA a row. With the rails meeting a strap of their net only every 21.6 um, the rail drop midway is about 0.6%, with about 0.2% more in the straps, about 0.8% of the top's 1.5% before the M7 straps and pins. Fewer repeaters lower the lanes' switched capacitance by only about 7%, since most of it is wire.
      - major
      - The estimate is in the specification. Sign-off's static IR check with the workload run's activity decides; a short VDD and VSS strap pair through each column is the change held in reserve.
-     - Sign-off's ir check of the top (``top-strip-1``, ``release-1.2``).
+     - Sign-off's ir check of the top. It read 1.48% on VSS in ``release-1.2``, under the ingress port buffers at the north edge rather than a column; trials with paired M5 straps read about 0.6% (``top-strip-1``).
    * - R27
      - The 20 ps earliest arrival at ``xin_*`` and ``rb_*`` rests on one layout, and its 19.7 ps of margin is less than the 25 ps spread of the routed clock arrival at FF. A strip placed with its tap registers clocked earlier would fail hold at the partition pins after the partition is hardened.
      - major

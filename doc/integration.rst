@@ -192,7 +192,7 @@ Clocks
 
 The two clocks are synchronous. Every path between them is timed, and the block has no synchronizer, so the chip must not treat them as asynchronous or add a clock group between them. Their arrivals at the block's two clock ports may differ by at most 10 ps, at every corner ("HQM interface", section "Clock requirements at integration"). The block's constraints count this 10 ps into the uncertainty of every path between the clocks, which is 43 ps for setup and 18 ps for hold there against 33 ps and 8 ps inside each clock.
 
-The block's own clock tree puts ``clk`` 464.9 ps after its port at the latest register at SS (``release-1``). The timing models carry each clock's insertion delay, so the chip balances its tree against the models and not against a zero-latency block.
+The block's own clock tree puts ``clk`` 464.7 ps after its port at the latest register at SS (``release-1.2``). The timing models carry each clock's insertion delay, so the chip balances its tree against the models and not against a zero-latency block.
 
 Port budgets
 ------------
@@ -284,19 +284,19 @@ The SRAMs have typical Liberty views only, so every power figure below is an est
      - Static IR drop, partition and top
      - Run
    * - A0
-     - 32.53 mW (SRAMs 25.88, leakage 0.66)
-     - 32.35 mW (leakage 0.19)
-     - 292.61 mW
-     - 0.30% and 0.92% (6.5 mV)
-     - ``release-1``
+     - 32.28 mW (SRAMs 25.87, leakage 0.66)
+     - 26.04 mW (leakage 0.04)
+     - 284.32 mW
+     - 0.30% and 1.48% (10.3 mV)
+     - ``release-1.2``
    * - B0
-     - 32.54 mW (SRAMs 25.88, leakage 0.66)
+     - 32.29 mW
      - the A0 top's own cells, unchanged
-     - 292.67 mW
-     - 0.30% and 0.92% (6.5 mV)
-     - ``eco-b0-1``
+     - 284.38 mW
+     - 0.30% and 1.48% (10.3 mV)
+     - ``release-1.2``
 
-The static IR limit of 3% per rail is shared between the levels, because their drops add: 1.5% inside each partition and 1.5% in the top's grid, counted from the block's M7 supply pins ("HQM specification", section "Power"). For the IR check each 256x128 SRAM draws 3 mW and each 256x32 1 mW, and the top loads each partition with its own sign-off power at its M6 pins. At A0 the worst drops of the two levels add up to at most 1.22% (8.5 mV of 0.7 V), although the two worst spots need not lie over each other. Where the chip counts the same 3% limit from its bumps to the cells, its own grid must therefore keep the static drop at the block's M7 pins within 1.78% (about 12.5 mV) at this power, which is an estimate. By budget rather than by measurement the block takes the whole 3%, and the chip's grid then needs a limit of its own.
+The static IR limit of 3% per rail is shared between the levels, because their drops add: 1.5% inside each partition and 1.5% in the top's grid, counted from the block's M7 supply pins ("HQM specification", section "Power"). For the IR check each 256x128 SRAM draws 3 mW and each 256x32 1 mW, and the top loads each partition with its own sign-off power at its M6 pins. At A0 the worst drops of the two levels add up to at most 1.78% (12.4 mV of 0.7 V), although the two worst spots need not lie over each other. Where the chip counts the same 3% limit from its bumps to the cells, its own grid must therefore keep the static drop at the block's M7 pins within 1.22% (about 8.6 mV) at this power, which is an estimate. By budget rather than by measurement the block takes the whole 3%, and the chip's grid then needs a limit of its own.
 
 The block routes up to M7, and the partitions up to M6. The abstract blocks M1 to M7 over the whole outline, so the chip routes over the block on M8 and above and connects its grid to the M7 straps from M8.
 
