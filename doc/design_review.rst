@@ -1,7 +1,7 @@
 HQM design review
 =================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, R22 from a later probe of the workload run, and R23 from the mutant check of the B0 top. R24 to R31 come from a review of the strip's new structure (specification, "Strip"), by a reviewer who had only the requirements and that plan. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. Findings R1 to R11 come from that review and R12 to R17 from a second review of the corrected plan. R18 is a weakness that the mutant check found later, R19 to R21 came up in the B0 ECO, R22 from a later probe of the workload run, and R23 from the mutant check of the B0 top. R24 to R31 come from a review of the strip's new structure (specification, "Strip"), by a reviewer who had only the requirements and that plan. R32 to R42 come from a review of the plan for spare cells and revision C0 (specification, "Metal-only changes" and "Revision C0") by a reviewer who had only the requirements, the specification and the interface note. The fixes below are in the specification. Where a covering test is planned but not yet written, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,58 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Corrected in the specification.
      - None, a change of text only.
+   * - R32
+     - The top's cover could never finish. The egress band, 2.16 um high between the core edge and the partitions, holds the buffers of the 2,240 egress ports, at least 145 um from any strip row, and every site in it is within 4 um of a partition, which the plan kept clusters from.
+     - critical
+     - Candidates are the centres of the free area of each grid square anywhere in the core, and the top keeps no distance from the partitions, so clusters stand in the egress band too.
+     - The spare stage of the top placed 43 clusters, 17 of them in the egress band, and ``make spares-top`` measures every top cell within 60 um.
+   * - R33
+     - A hold buffer at a macro's write-data pin in the middle of a bank channel is at least 33 um from a cluster kept 6 um from every macro and out of the channels, so the partition's 30 um target cannot be met.
+     - major
+     - Cluster centres keep 4 um from the macros, so that the middle of a 15 um channel takes a cluster. The spares go in after routing, on free sites only, so they take no site that the base's hold buffers use.
+     - ``make spares-port``: worst distance 25.3 um with clusters in both channels.
+   * - R34
+     - The C0 gate count was 16, not 17, and ``eg_ready`` passed four or five spare levels against a budget of two; with the counters north of the macro band a spare also drives an 84 um wire.
+     - major
+     - ``eg_ready`` enters the event tree at its last gate, and the trees of the other inputs are shared over the classes. The patch is found by simulation on B0's routed netlist, so its size follows B0's counter logic: it reads the old event in both polarities, which takes one inverter a class.
+     - The C0 patch report (35 gates) and the timing of the new paths in the C0 stage and in sign-off (``eco-c0-1``).
+   * - R35
+     - A spare flop clocked from the nearest flop's leaf sits behind a clock gate in about two thirds of the partition's flops, and a metal-only change cannot repair hold on a new flop-to-flop path, nor reset a spare flop without a gate.
+     - major
+     - Spare flops join only ungated leaves (``clk``, and ``axi_clk`` next to the AXI slave). A change that uses a spare flop must show its hold at FF with the spare buffers and inverters as delay, and build its reset from spare gates; the plan says so.
+     - The spare stage's list of leaves; C0 uses no flop.
+   * - R36
+     - At the top one spare level 60 um away costs about 110 ps (12 ps for each wire's own delay), not 75 ps.
+     - minor
+     - The figure and the slack needed by a two-level fix at the top (about 240 ps) are corrected in the specification.
+     - None, a change of text only.
+   * - R37
+     - A header's class on word 1 was not shown to be held, and with ``NUM_CLASSES`` below 8 a class at or above it is counted in ``ENQ_COUNT[NUM_CLASSES - 1]`` but in no ``DEQ_COUNT``.
+     - minor
+     - The interface states that class, length and source are on both words. The block is built with ``NUM_CLASSES`` = 8, and the interface states the C0 rule for fewer classes.
+     - C0 bench: the held-header and drained-count checks in every run.
+   * - R38
+     - The tie-low cell is itself a spare whose output drives 30 to 35 pins, which the rule "no spare output connected" would fail, as would every spare that a change uses.
+     - minor
+     - The check leaves tie cells out of that rule, holds a tie's net to spare pins in the base, and lists used spares without failing on them in a changed layout.
+     - ``scripts/check_spares.py`` on the base layouts and on C0.
+   * - R39
+     - Spares added after routing in the strip's low-density rows need M2 access where the lanes already use M2, and a repaired antenna there would need a diode, a new cell.
+     - major
+     - The tie and clock nets of the spares are routed incrementally and the stage stops on any rule marker or open net. A metal-only change repairs antennas only by layer jumps.
+     - Router check of the spare stage (0 markers at both levels) and sign-off's antenna and DRC checks.
+   * - R40
+     - Editorial: the top cluster holds 20 cells, not 21; 60 - 4 is 56 um; the AOI21 and OAI21 are the same size at both levels.
+     - minor
+     - Corrected in the specification.
+     - None, a change of text only.
+   * - R41
+     - Bit 10 of ``ID`` also reads ``CONFIG``, so only bits 8, 11 and 14 rest on a decode of address 0 alone, and synthesis may have merged that decode into complex gates, so a net for it need not exist.
+     - minor
+     - The patch looks for a net whose value is the read of ``ID`` by simulation and stops if there is none; the plan no longer assumes one.
+     - The C0 patch report of the top (``eco-c0-1``).
+   * - R42
+     - A cluster 6 um from a macro with 4 um of spread puts spares 2 um from a pin edge, and the control column's required cluster falls on the descriptor macro's edge.
+     - minor
+     - Spares are placed by the legalizer on free sites only, after routing, so pin access and the base's hold buffers keep their sites. A required centre is moved to the nearest allowed candidate.
+     - Placement check of the spare stage and sign-off's DRC.

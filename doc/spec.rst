@@ -871,3 +871,113 @@ The support rule is there because signatures alone were not enough. The first pa
 - repair on extracted routes fixes the setup paths that the new term lengthened (hold is repaired only where it fails), then fill, the router's check and the wiring check follow.
 
 The stage reports the cells added, removed, resized and moved against the A0 database, the clock sinks and the chain position, and the worst path through every A0 net that the patch replaces or reads, before and after. ``make equiv-port-b0`` proves the routed B0 netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` checks compare it with the resynthesized B0 netlist and the patched RTL.
+
+Metal-only changes
+------------------
+
+Release 1.2 has no spare cell, so after the base layers of B0 are made, any late fix needs a new base. From revision C0 on, each level carries clusters of spare cells in its base, and a change is made in the metal and via layers alone. The RTL of A0 stays as it is. A change is a patch in ``eco/`` on a copy of the previous revision, like B0.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+Each cluster holds the cells that a small fix of control logic needs: inverters and a buffer to restore a polarity or drive a longer wire, two-input NAND and NOR gates for any decode, an AOI21 and an OAI21 for a merged term, an XOR2 for a compare or a count bit, flops of the kind the design uses, and a tie-high and a tie-low cell.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Partition
+     - Top
+     - Reason
+   * - Inverter (LVT)
+     - 3 ``INVx2``
+     - 3 ``INVx3``
+     - polarity, a short buffer, hold delay
+   * - Buffer (LVT)
+     - 1 ``BUFx2``
+     - 2 ``BUFx4f``
+     - a repeater for a wire of more than 30 um, hold delay
+   * - NAND2 (LVT)
+     - 3 ``NAND2x1``
+     - 4 ``NAND2x1p5``
+     - decode, AND with an inverter
+   * - NOR2 (LVT)
+     - 3 ``NOR2x1``
+     - 4 ``NOR2x1p5``
+     - decode, OR with an inverter
+   * - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 1 each
+     - 1 each
+     - a term merged into an existing one
+   * - XOR2 (LVT)
+     - 1 ``XOR2xp5``
+     - 1 ``XOR2x1``
+     - compare, count bit, inversion under control
+   * - ``SDFHx1`` (RVT)
+     - 2
+     - 2
+     - a state bit; the design's own flop, so timing, scan and equivalence treat it like the others
+   * - ``TIEHIx1``, ``TIELOx1`` (LVT)
+     - 1 each
+     - 1 each
+     - a constant for a changed term, and the ties of the cluster's inputs
+
+A cluster has 17 cells in a partition and 20 at the top. The gates are LVT because a fix lands on a path whose slack was already spent. The top's inverters, buffers, NAND2, NOR2 and XOR2 are one size larger because its clusters stand twice as far apart.
+
+- Every input of a spare gate and the D, SI and SE inputs of a spare flop are tied to the cluster's tie-low cell. A gate with its inputs low draws only leakage, and a flop with SE low loads a constant.
+- Every output is left unconnected, so that a spare adds no load to the design. The tie-high output is left open too, and a change that needs a constant one connects it.
+- The spare flops' clock pins join the ungated clock leaf of the nearest functional flop when the spares are placed: a leaf of ``clk``, or of ``axi_clk`` next to the AXI slave. A flop that a change uses later then adds no sink to the tree, which the frozen clock tree of a metal-only change would refuse. Two flops add about 1.2 fF of pin and a few micrometres of wire to a leaf that drives 20 to 30 flops, under 2 ps of delay at SS.
+- A metal-only change cannot add a hold buffer. A change that uses a spare flop must therefore show its hold at FF with spare buffers and inverters as delay, and build the flop's reset from spare gates.
+- The spare flops stay off the scan chains. Putting a flop on a chain later would move its neighbours' SI connections, change the chain's order and length in the hand-off, and change the test patterns. A spare on a chain adds no coverage, since its D input is tied. A change that uses a spare flop leaves it unscanned, and the run record of that change must say so.
+- Spares are marked so that no repair resizes, buffers or removes them, and they carry the prefix ``spare_`` with the cluster number and the cell's role (``spare_c07_nand2_1``). The tie net of a cluster is ``spare_c07_tie_low``.
+
+Where the clusters stand
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spacing comes from the delay that a fix adds at SS. A spare gate at a Manhattan distance ``d`` from the cone that it joins adds a wire of ``d`` on its input and one of ``d`` on its output. On M2 and M3 a wire has about 0.17 fF/um and 40 ohm/um. At ``d`` = 30 um it is 5.2 fF and 1.2 kOhm, so a ``NAND2x1`` that drives it with its next input takes about 40 ps (20 ps input slew), the wire itself about 3 ps, and the driver that now sees the input wire about 20 ps more. One spare level 30 um from its cone therefore costs about 65 ps, against about 15 ps for a gate in place. At the top, ``d`` = 60 um gives 10 fF and 2.4 kOhm, and one level of an ``x1p5`` gate costs about 110 ps, 12 ps of it in each wire. With two spare levels on a fix, a path that a fix touches needs about 150 ps of slack at SS in a partition and about 240 ps at the top. Where a change needs more logic or crosses a longer distance, a spare buffer halfway restores the slope, and the change is judged by its timing after routing.
+
+Hence every standard cell of a partition must lie within 30 um of a cluster and every cell of the top within 60 um, each distance taken as Manhattan distance from the cell's centre to the nearest spare gate, and separately to the nearest spare flop.
+
+- The clusters are placed by a greedy cover over the placed cells (``flow/spare_sites.py``). Each square of a 4 um grid (5 um at the top) with at least 6 um2 of fill (3 um2 at the top) offers the centre of its free area as a candidate. The stage takes first the required centres below, then, one at a time, the candidate that covers most of the cells not yet covered, each within the distance less 4 um for the spread of a cluster, with ties going to the candidate with more room, until every cell is covered.
+- A partition requires a cluster at the centre of the control column's bank choice, one at the centre of the register block and one at the egress output register. The top requires one at the top registers' read data, one at the AXI slave and one at the register-bus root. A required centre moves to the nearest candidate.
+- In a partition no candidate lies within 4 um of a macro. That keeps the pin edges clear, yet leaves the middle of each 15 um bank channel to a cluster, which the read-data flops and hold buffers in the channel need within 30 um. At the top the egress band under the partitions takes clusters too, since its port buffers are 145 um from the strip.
+- The spares go in after routing on free sites only, so they take no site that the base's own cells use.
+
+With the release-1.2 layouts this gives 25 clusters in a partition and 43 at the top (17 of them in the egress band). That is 425 spares in a partition, 2.0% of its 21,376 placed cells with the spares, and 860 at the top, 1.9% of its 45,529. The share must stay between 1% and 3%.
+
+How they go in
+~~~~~~~~~~~~~~
+
+The spares go into the routed layout of each level in place of fill, in a stage of their own (``flow/spares.tcl``) between routing and finishing, and at the top after the repair on the routed wires. The stage removes the fill, places the clusters on free sites with every other cell locked, connects the ties and the spare flops' clocks, routes the new nets incrementally, and fills again. It changes no existing cell, and no existing net but the clock leaves that gain a spare flop.
+
+This keeps the closure of release 1.2. The top moves far under small changes upstream (two grid trials with the same structure came out 2,300 cells apart). A first build that laid the top out against the partition's views with spares moved its timing models by a few picoseconds, and the top came out 1,800 cells larger, with an overflow of 95 tracks. The top is therefore laid out against views of the partition's routed database before its spares (``build/hqm_port/base``), which are the views of release 1.2 byte for byte, and sign-off and flat timing judge the top with the final views. After the spare stage both levels are signed off again, and the figures of release 1.2 must hold: top setup at SS and flat ``func`` setup at least +10 ps, hold met at FF at every level, IR not above release 1.2's at the top (1.48% on VSS) and within 1.5% in the partition, the top's own cells without spares at most 45,000, the lane repeaters at most 9,500, top power at most 28.0 mW, block ``power_mw`` at most 286.5 mW, top SLVT at most 6%, the partition's input hold buffers at most 450, partition utilization within 1% of 52%, idle latency 14 cycles, rates 2.0, and the top's global-route overflow no worse than 55 and 53 tracks.
+
+B0 is made on the new A0 base by its ECO stage, as before. The spares of A0 are cells of that base, so B0 carries them unchanged; its new flops join the leaf and scan-enable branch of the nearest functional flop, never of a spare.
+
+``scripts/check_spares.py`` measures the targets of the spares on the final layout of each level: the share, the distance from every standard cell to the nearest spare gate and to the nearest spare flop, that no spare is on a scan chain, that no spare input floats and that no spare output is connected (ties aside). It lists every cluster with its place and cells, and the integration notes give the list.
+
+Metal-only ECO flow
+~~~~~~~~~~~~~~~~~~~
+
+A change of revision X on the base of revision W runs in one scripted stage on W's routed database at each level:
+
+1. ``eco/<x>_patch.py`` simulates W's routed netlist and X's synthesized netlist on the same random register states and finds the registers whose next state changes. It finds the nets that the change reads by their values, and the loads that must move to new logic, then writes the new logic as two-input NAND and NOR gates and inverters. It chooses for each gate the free spare of that kind nearest to the centre of its pins, and simulates the patched netlist against X again, register by register.
+2. ``eco/<x>_layout.tcl`` reads W's routed database, cuts each used spare's inputs from its tie, connects them and its output to the nets of the change, and moves the loads. Gates that no longer drive anything stay in place.
+3. The touched nets lose their wires and are routed again, globally in incremental mode and then in detail. The fill, the cells and their places are not touched, so the change is in M1 to M6 and their vias in a partition and M1 to M7 at the top. Antennas can be repaired only by layer jumps.
+4. The stage reports the spares used, the tie cuts, the loads moved and the nets routed again, and times the paths through each used spare at SS and FF. It stops if any cell was added, removed, moved or resized.
+
+Sign-off judges the result with a configuration of its own, whose ``[frozen]`` table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against W's final layout, with the goals ``cells_added``, ``cells_removed`` and ``cells_moved`` at 0. No cell may be resized or repaired, so the change must meet its timing from the spares alone. If no spare of the right kind is close enough, that is a fault of this plan: the clusters are changed in the base, and the ECO's rules are not loosened.
+
+Revision C0
+-----------
+
+C0 is B0 with two changes, made as a metal-only change on the B0 base:
+
+- ``DEQ_COUNT[c]`` counts a header when its word 1 is taken on the port's egress stream (``eg_valid``, ``eg_ready`` and ``eg_last`` high), under the class that the word carries, instead of when it is read out of its bank. With the egress stopped it no longer includes the headers held in the egress FIFO and output register. The counters stay exact after 32 idle cycles.
+- ``ID`` reads ``0x48514D02``. Its low byte is the revision, ``0x00`` in A0 and B0.
+
+In the partition the count event of class ``c`` becomes ``eg_valid & eg_ready & eg_last & (eg_class == c)``. Its inputs are flop outputs and the ``eg_ready`` port, and B0 has nets of both polarities for most of them. B0's counters read the old event (``deq_slot``, not ``slot_second``, and the class's one-hot select) through a few boundary nets each, in both polarities. The patch gives each boundary net the value it takes with the old sources replaced by the new event and constants, so its loads move to the new event, its inverse or a cluster's tie. The trees are shared over the classes: ``eg_valid & eg_last`` and each value of ``eg_class[2]`` and of ``eg_class[1:0]`` are built once. ``eg_ready`` enters each class's last gate, because its input budget leaves 1,111 - 484 - 33 = 594 ps at SS, less about 30 ps of OCV and about 150 ps for the counter's enable tree and setup.
+
+At the top, bit 1 of the top registers' read data register becomes set on a read of ``ID``. Its next value is B0's ORed with the read of ``ID``, which is the set of register states in which C0's next value is one and B0's zero. The patch looks for a B0 net that carries it and stops if there is none.
+
+No flop is needed, and the two changes are independent. ``eco/c0.patch`` is the RTL change on B0's copy, ``eco/c0_tb.patch`` the bench's change on B0's bench, and ``signoff/hqm_port-c0.toml`` and ``signoff/hqm-c0.toml`` the sign-off of both levels.
