@@ -186,7 +186,8 @@ proc nearest_leaf {inst} {
     set best ""
     set best_distance 0
     foreach other [$::block getInsts] {
-        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
+        # Spare flops have their scan enable tied low.
+        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]] || [string match spare_* [$other getName]]} {
             continue
         }
         set clock [[$other findITerm CLK] getNet]

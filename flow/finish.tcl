@@ -3,7 +3,7 @@ source flow/stage.tcl
 set start [clock seconds]
 
 # READ
-read_db $results/route.odb
+read_db [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$results/spares.odb"}]
 read_corners [dict create slow $slow_libs fast $fast_libs]
 set ::clock_tree_built 1
 read_constraints $sdc_file

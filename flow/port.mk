@@ -69,11 +69,44 @@ $(PORT)/channels.png: build/stamps/channels-port.sum $(PORT)/route.odb
 # The final database, DEF, netlist and SPEF, the GDS with the kit's cells merged in, and a picture.
 finish: $(PORT)/final.gds $(PORT)/final.png
 
-STAMP_FILES_finish-port = $(PORT)/route.odb flow/finish.tcl $(PORT_STAGE_FILES)
+# SPARES
+# Clusters of spare cells in place of fill on the routed database, for later metal-only changes.
+.PHONY: spares
+spares: $(PORT)/spares.odb
+
+STAMP_FILES_spares-port = $(PORT)/route.odb flow/spares.tcl flow/spare_sites.py $(PORT_STAGE_FILES)
+STAMP_WORDS_spares-port = LEVEL=port $(PNR) flow/spares.tcl $(PNR_VERSION)
+$(PORT)/spares.odb: build/stamps/spares-port.sum $(PORT)/route.odb
+	LEVEL=port $(PNR) flow/spares.tcl > $(PORT)/spares.log 2>&1 || { tail -30 $(PORT)/spares.log; exit 1; }
+	grep -E '^(spare sites|spares):' $(PORT)/spares.log
+
+STAMP_FILES_finish-port = $(PORT)/spares.odb flow/finish.tcl $(PORT_STAGE_FILES)
 STAMP_WORDS_finish-port = $(PNR) flow/finish.tcl $(PNR_VERSION)
-$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef &: build/stamps/finish-port.sum $(PORT)/route.odb
+$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef &: build/stamps/finish-port.sum $(PORT)/spares.odb
 	$(PNR) flow/finish.tcl > $(PORT)/finish.log 2>&1 || { tail -30 $(PORT)/finish.log; exit 1; }
 	head -2 $(PORT)/final_timing.rpt
+
+# The routed database before the spares, finished in a folder of its own. Its views are the ones
+# that the top is laid out against, so that the spares, which move the partition's boundary timing
+# by a few picoseconds, do not start the top's layout again. Sign-off times the top with the final
+# views.
+PORT_BASE := $(PORT)/base
+STAMP_FILES_finish-port-base = $(PORT)/route.odb flow/finish.tcl $(PORT_STAGE_FILES)
+STAMP_WORDS_finish-port-base = $(PNR) flow/finish.tcl $(PNR_VERSION)
+$(PORT_BASE)/final.odb $(PORT_BASE)/final.spef &: build/stamps/finish-port-base.sum $(PORT)/route.odb
+	mkdir -p $(PORT_BASE)
+	RESULTS=$(PORT_BASE) FINISH_INPUT=$(PORT)/route.odb $(PNR) flow/finish.tcl > $(PORT_BASE)/finish.log 2>&1 || \
+		{ tail -30 $(PORT_BASE)/finish.log; exit 1; }
+
+STAMP_FILES_views-port-base = $(PORT_BASE)/final.odb $(PORT_BASE)/final.spef flow/views.tcl $(PORT_STAGE_FILES)
+STAMP_WORDS_views-port-base = $(PNR) flow/views.tcl $(PNR_VERSION)
+$(PORT_BASE)/views/hqm_port.lef: build/stamps/views-port-base.sum $(PORT_BASE)/final.odb
+	RESULTS=$(PORT_BASE) VIEW=abstract $(PNR) flow/views.tcl > $(PORT_BASE)/views_abstract.log 2>&1 || \
+		{ tail -30 $(PORT_BASE)/views_abstract.log; exit 1; }
+
+$(PORT_BASE)/views/hqm_port_%.lib: build/stamps/views-port-base.sum $(PORT_BASE)/final.odb $(PORT_BASE)/final.spef
+	RESULTS=$(PORT_BASE) VIEW=$* $(PNR) flow/views.tcl > $(PORT_BASE)/views_$*.log 2>&1 || \
+		{ tail -30 $(PORT_BASE)/views_$*.log; exit 1; }
 
 # The macros have no layout in the kit and stay empty cells, drawn by their LEF pins at sign-off.
 STREAM_GDS = $(PYTHON) flow/stream_gds.py --def $(PORT)/final.def --top hqm_port --tech $(PORT_PLATFORM)/KLayout/asap7.lyt \

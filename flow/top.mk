@@ -3,8 +3,8 @@
 # The partition comes in by its routed views, which flow/port.mk makes.
 OPENROAD ?= openroad
 TOP_LAYOUT_SETTINGS := flow/top/config.tcl flow/top/procs.tcl
-PORT_ABSTRACT := $(PORT)/views/hqm_port.lef
-PORT_SLOW_LIB := $(PORT)/views/hqm_port_slow.lib
+PORT_ABSTRACT := $(PORT)/base/views/hqm_port.lef
+PORT_SLOW_LIB := $(PORT)/base/views/hqm_port_slow.lib
 
 .PHONY: floorplan-top place-top picture-top
 floorplan-top: $(TOP)/floorplan.odb
@@ -41,7 +41,7 @@ $(TOP)/place.png: $(TOP)/place.def $(PORT_ABSTRACT) flow/top_picture.tcl
 .PHONY: cts-top route-top eco-top finish-top
 cts-top: $(TOP)/cts.odb
 
-PORT_FAST_LIB := $(PORT)/views/hqm_port_fast.lib
+PORT_FAST_LIB := $(PORT)/base/views/hqm_port_fast.lib
 TOP_STAGE_FILES := flow/stage.tcl $(TOP_LAYOUT_SETTINGS) constraints/hqm.func.sdc $(PORT_SLOW_LIB) $(PORT_FAST_LIB)
 
 STAMP_FILES_cts-top = $(TOP)/place.odb flow/top_cts.tcl flow/scan_order.tcl $(TOP_STAGE_FILES)
@@ -93,9 +93,20 @@ $(TOP)/eco.odb: build/stamps/eco-top.sum $(TOP)/route.odb
 # merged in, and a picture.
 finish-top: $(TOP)/final.gds $(TOP)/final.png
 
-STAMP_FILES_finish-top = $(TOP)/eco.odb flow/top_finish.tcl $(TOP_STAGE_FILES)
+# SPARES
+# Clusters of spare cells in place of fill, after the repair on the routed wires.
+.PHONY: spares-top-layout
+spares-top-layout: $(TOP)/spares.odb
+
+STAMP_FILES_spares-top = $(TOP)/eco.odb flow/spares.tcl flow/spare_sites.py $(TOP_STAGE_FILES)
+STAMP_WORDS_spares-top = LEVEL=top $(PNR) flow/spares.tcl $(PNR_VERSION)
+$(TOP)/spares.odb: build/stamps/spares-top.sum $(TOP)/eco.odb
+	LEVEL=top $(PNR) flow/spares.tcl > $(TOP)/spares.log 2>&1 || { tail -30 $(TOP)/spares.log; exit 1; }
+	grep -E '^(spare sites|spares):' $(TOP)/spares.log
+
+STAMP_FILES_finish-top = $(TOP)/spares.odb flow/top_finish.tcl $(TOP_STAGE_FILES)
 STAMP_WORDS_finish-top = $(PNR) flow/top_finish.tcl $(PNR_VERSION)
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: build/stamps/finish-top.sum $(TOP)/eco.odb
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: build/stamps/finish-top.sum $(TOP)/spares.odb
 	$(PNR) flow/top_finish.tcl > $(TOP)/finish.log 2>&1 || { tail -30 $(TOP)/finish.log; exit 1; }
 	head -2 $(TOP)/reports/final_timing.rpt
 
@@ -103,9 +114,9 @@ PYTHON ?= python3
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 STREAM_TOP_GDS = $(PYTHON) flow/top_stream_gds.py --def $(TOP)/final.def --top hqm --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	--lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	--lef $(PORT_ABSTRACT) --partition $(PORT)/final.gds \
+	--lef $(PORT)/views/hqm_port.lef --partition $(PORT)/final.gds \
 	$(foreach vt,R L SL,--gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --out $(TOP)/final.gds
-STAMP_FILES_gds-top = $(TOP)/final.def $(PORT)/final.gds $(PORT_ABSTRACT) flow/top_stream_gds.py
+STAMP_FILES_gds-top = $(TOP)/final.def $(PORT)/final.gds $(PORT)/views/hqm_port.lef flow/top_stream_gds.py
 STAMP_WORDS_gds-top = $(STREAM_TOP_GDS)
 $(TOP)/final.gds: build/stamps/gds-top.sum $(TOP)/final.def $(PORT)/final.gds
 	$(STREAM_TOP_GDS) > $(TOP)/stream.log 2>&1 || { tail -20 $(TOP)/stream.log; exit 1; }

@@ -8,7 +8,7 @@ file mkdir $reports
 set start [clock seconds]
 
 # READ
-read_db $results_dir/eco.odb
+read_db $results_dir/spares.odb
 set block [ord::get_db_block]
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set partition_fast_lib [string map {_slow.lib _fast.lib} $partition_lib]

@@ -3,8 +3,8 @@ set thread_count 4
 set design hqm
 set partition_master hqm_port
 set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/hqm/synth.v"}]
-set partition_lef [expr {[info exists ::env(PORT_LEF)] ? $::env(PORT_LEF) : "build/hqm_port/views/hqm_port.lef"}]
-set partition_lib [expr {[info exists ::env(PORT_LIB)] ? $::env(PORT_LIB) : "build/hqm_port/views/hqm_port_slow.lib"}]
+set partition_lef [expr {[info exists ::env(PORT_LEF)] ? $::env(PORT_LEF) : "build/hqm_port/base/views/hqm_port.lef"}]
+set partition_lib [expr {[info exists ::env(PORT_LIB)] ? $::env(PORT_LIB) : "build/hqm_port/base/views/hqm_port_slow.lib"}]
 set sdc_file [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/hqm.func.sdc"}]
 set results_dir [expr {[info exists ::env(TOP_RESULTS)] ? $::env(TOP_RESULTS) : "build/hqm"}]
 

@@ -1,0 +1,247 @@
+# LEVEL
+# The partition takes its spares on the routed database, the top after its
+# repair on the routed wires.
+set level $::env(LEVEL)
+if {$level eq "top"} {
+    source [file join [file dirname [info script]] top config.tcl]
+    source [file join [file dirname [info script]] top procs.tcl]
+    source [file join [file dirname [info script]] stage.tcl]
+    set_thread_count $thread_count
+    set results $results_dir
+    set platform $platform_dir
+    set input $results/eco.odb
+    set fill_cells {}
+    foreach vt {R L SL} {
+        lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    set min_layer M2
+    set max_layer M7
+    set layer_arguments [list -signal $signal_layers -clock $clock_layers]
+    set block_lefs [list $partition_lef]
+} else {
+    source flow/port/config.tcl
+    source flow/stage.tcl
+    set input $results/route.odb
+    set layer_arguments [list -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer]
+    set block_lefs $macro_lefs
+}
+set start [clock seconds]
+
+# CLUSTERS
+# Cells of one cluster by role. The top's clusters stand twice as far apart,
+# so their gates are one size larger.
+if {$level eq "top"} {
+    set spare_distance 60
+    set spare_grid 5
+    set spare_clearance 0
+    set spare_room 3
+    set spare_required {u_regbus.response_ u_axi_slave u_regbus.bus_}
+    set cluster_cells {
+        inv INVx3_ASAP7_75t_L 3
+        buf BUFx4f_ASAP7_75t_L 2
+        nand2 NAND2x1p5_ASAP7_75t_L 4
+        nor2 NOR2x1p5_ASAP7_75t_L 4
+        aoi21 AOI21x1_ASAP7_75t_L 1
+        oai21 OAI21x1_ASAP7_75t_L 1
+        xor2 XOR2x1_ASAP7_75t_L 1
+        flop SDFHx1_ASAP7_75t_R 2
+        tiehi TIEHIx1_ASAP7_75t_L 1
+        tielo TIELOx1_ASAP7_75t_L 1
+    }
+} else {
+    set spare_distance 30
+    set spare_grid 4
+    set spare_clearance 4
+    set spare_room 6
+    set spare_required {u_bank_ctrl u_port_regs u_port_out.eg_}
+    set cluster_cells {
+        inv INVx2_ASAP7_75t_L 3
+        buf BUFx2_ASAP7_75t_L 1
+        nand2 NAND2x1_ASAP7_75t_L 3
+        nor2 NOR2x1_ASAP7_75t_L 3
+        aoi21 AOI21x1_ASAP7_75t_L 1
+        oai21 OAI21x1_ASAP7_75t_L 1
+        xor2 XOR2xp5_ASAP7_75t_L 1
+        flop SDFHx1_ASAP7_75t_R 2
+        tiehi TIEHIx1_ASAP7_75t_L 1
+        tielo TIELOx1_ASAP7_75t_L 1
+    }
+}
+
+# READ
+read_db $input
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set_routing_layers {*}$layer_arguments
+
+# SITES
+# Cluster centres cover every placed cell within the limit, less 4 um for the
+# spread of a cluster. The macros' and partitions' outlines come from their
+# abstracts.
+write_def $results/spares_in.def
+set site_arguments [list --def $results/spares_in.def --distance $spare_distance --grid $spare_grid \
+    --clearance $spare_clearance --free $spare_room --out $results/spare_sites.txt]
+foreach lef [concat $cell_lefs $block_lefs] {
+    lappend site_arguments --lef $lef
+}
+foreach prefix $spare_required {
+    lappend site_arguments --required $prefix
+}
+puts [exec python3 flow/spare_sites.py {*}$site_arguments]
+set input_file [open $results/spare_sites.txt]
+set sites [split [string trim [read $input_file]] "\n"]
+close $input_file
+file delete $results/spares_in.def
+
+# UNGATED CLOCK LEAVES
+# A spare flop joins the leaf of the nearest flop on an ungated branch.
+set leaf_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![regexp {^clknet_leaf_\d+_(axi_)?clk$} [$clock getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend leaf_flops [list $x $y $clock]
+}
+if {![llength $leaf_flops]} {
+    error "spares: no flop on an ungated clock leaf"
+}
+proc nearest_leaf {x y} {
+    set best ""
+    foreach entry $::leaf_flops {
+        lassign $entry fx fy clock
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $clock
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# CELLS
+remove_fillers
+global_route -start_incremental
+set spares {}
+set touched_nets {}
+set leaves {}
+foreach site $sites {
+    lassign $site cluster x y
+    set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    set members {}
+    foreach {role master count} $cluster_cells {
+        for {set index 0} {$index < $count} {incr index} {
+            set name spare_${cluster}_${role}_$index
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            if {$inst eq "NULL"} {
+                error "spares: cannot create $name of $master"
+            }
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+            lappend members $role $inst
+            lappend spares $inst
+        }
+    }
+
+    # Every input but a flop's clock is tied low by the cluster's own tie
+    # cell; outputs stay open.
+    set tie [odb::dbNet_create $block spare_${cluster}_tie_low]
+    $tie setSigType SIGNAL
+    lappend touched_nets $tie
+    foreach {role inst} $members {
+        if {$role eq "tielo"} {
+            [$inst findITerm L] connect $tie
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {$role eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set leaf [nearest_leaf {*}$location]
+                $iterm connect $leaf
+                lappend touched_nets $leaf
+                dict lappend leaves [$leaf getName] [$inst getName]
+                continue
+            }
+            $iterm connect $tie
+        }
+    }
+}
+# Held from every later repair.
+foreach inst $spares {
+    $inst setDoNotTouch 1
+}
+foreach site $sites {
+    [$block findNet spare_[lindex $site 0]_tie_low] setDoNotTouch 1
+}
+puts "spares: [llength $sites] clusters, [llength $spares] cells, [dict size $leaves] clock leaves with spare flops"
+
+# LEGALIZE
+# Every other cell is locked, so that only the spares move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $spares $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTES
+# Only the tie nets and the clock leaves that gained a flop are routed again.
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $results/spares_overflow.rpt
+detailed_route -output_drc $results/spares_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+puts "spares: [llength $touched_nets] nets routed after [expr {[clock seconds] - $start}] s"
+
+# ROUTE CHECK
+drt::check_drc -output_file $results/spares_check.rpt
+set markers 0
+set input_file [open $results/spares_check.rpt]
+foreach line [split [read $input_file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $input_file
+set routed [design_is_routed]
+puts "router check: $markers markers, routed $routed"
+
+# REPORT
+set output [open $results/spares.txt w]
+foreach site $sites {
+    lassign $site cluster x y reason
+    puts $output [format "%s %9.3f %9.3f %s" $cluster $x $y $reason]
+}
+dict for {leaf flops} $leaves {
+    puts $output "leaf $leaf: [join $flops {, }]"
+}
+close $output
+
+# SAVE
+write_db $results/spares.odb
+puts "spares done after [expr {[clock seconds] - $start}] s"
+
+if {$markers || !$routed} {
+    error "spares: the layout has $markers rule markers or open nets"
+}
