@@ -54,6 +54,7 @@ $(TOP)/synth.v: build/stamps/synth-top.sum
 -include flow/port.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include flow/flat.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
@@ -124,3 +125,5 @@ ci-model:
 -include model/model.mk
 -include tb/tb.mk
 -include eco/b0.mk
+-include eco/c0.mk
+-include eco/c0_bench.mk
