@@ -335,7 +335,7 @@ The AXI4-Lite slave has a 16-bit byte address and 32-bit data. The low two addre
 
 A write to ``CLASS_CFG[c]`` that would make the sum of headroom over all classes exceed 256 is refused with SLVERR and changes nothing. A write with no strobe set changes nothing and answers OKAY.
 
-The counters are exact once the port has been idle for 32 cycles. In C0, ``DEQ_COUNT[c]`` counts a header in the cycle in which its word 1 is taken on the port's egress stream (``egr<p>_valid``, ``egr<p>_ready`` and ``egr<p>_last`` high), under the class that the word carries on ``egr<p>_class``. While the egress is stopped, the headers held in the egress FIFO and output register (up to three) are not counted. In A0 and B0, ``DEQ_COUNT`` counts a header when it is read out of its bank, a few cycles before it appears on the egress stream, so it includes the headers held there. With ``NUM_CLASSES`` below 8, a header that leaves with a class at or above ``NUM_CLASSES`` is not counted in C0.
+The counters are exact once the port has been idle for 32 cycles. In C0, ``DEQ_COUNT[c]`` counts a header when its word 1 is taken on the port's egress stream (``egr<p>_valid``, ``egr<p>_ready`` and ``egr<p>_last`` high), under the class that the word carries on ``egr<p>_class``. The count changes one edge after the edge that takes the word. While the egress is stopped, the headers held in the egress FIFO and output register (up to three) are not counted. In A0 and B0, ``DEQ_COUNT`` counts a header when it is read out of its bank, a few cycles before it appears on the egress stream, so it includes the headers held there. With ``NUM_CLASSES`` below 8, a header that leaves with a class at or above ``NUM_CLASSES`` is not counted in C0.
 
 Resets
 ------

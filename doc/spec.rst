@@ -976,8 +976,10 @@ C0 is B0 with two changes, made as a metal-only change on the B0 base:
 - ``DEQ_COUNT[c]`` counts a header when its word 1 is taken on the port's egress stream (``eg_valid``, ``eg_ready`` and ``eg_last`` high), under the class that the word carries, instead of when it is read out of its bank. With the egress stopped it no longer includes the headers held in the egress FIFO and output register. The counters stay exact after 32 idle cycles.
 - ``ID`` reads ``0x48514D02``. Its low byte is the revision, ``0x00`` in A0 and B0.
 
-In the partition the count event of class ``c`` becomes ``eg_valid & eg_ready & eg_last & (eg_class == c)``. Its inputs are flop outputs and the ``eg_ready`` port, and B0 has nets of both polarities for most of them. B0's counters read the old event (``deq_slot``, not ``slot_second``, and the class's one-hot select) through a few boundary nets each, in both polarities. The patch gives each boundary net the value it takes with the old sources replaced by the new event and constants, so its loads move to the new event, its inverse or a cluster's tie. The trees are shared over the classes: ``eg_valid & eg_last`` and each value of ``eg_class[2]`` and of ``eg_class[1:0]`` are built once. ``eg_ready`` enters each class's last gate, because its input budget leaves 1,111 - 484 - 33 = 594 ps at SS, less about 30 ps of OCV and about 150 ps for the counter's enable tree and setup.
+In the partition the handshake on word 1 (``eg_valid & eg_ready & eg_last``) and ``eg_class`` are registered beside the egress output register, and the count event of class ``c`` is the registered handshake with the registered class equal to ``c``. A count thus changes one edge after the word is taken, which the 32 idle cycles cover. The registers are needed because the counters stand in the north band and ``eg_ready`` enters at the south edge. A first version that decoded the handshake in the same cycle was laid out and missed setup by 50 ps at SS: ``eg_ready`` arrives 484 ps into the cycle, its wire to the north band took 67 ps at a 155 ps slope, the two spare gates took 132 ps, and B0's counter enable tree took 386 ps (``eco-c0-1``).
+
+The four new registers take spare flops: the handshake's flop in the middle of the partition and the class flops nearby, each on an ungated leaf of ``clk``. They have no reset, since ``eg_valid`` is low through the core reset, and they stay off the scan chains. ``eg_ready`` arrives with the clock at the earliest, so it passes two spare buffers before the handshake's gates to hold at FF. B0's counters read the old event (``deq_slot``, not ``slot_second``, and the class's one-hot select) through a few boundary nets each, in both polarities. The patch gives each boundary net the value it takes with the old sources replaced by the new event and constants, so its loads move to the new event, its inverse or a cluster's tie. The decode trees are shared over the classes.
 
 At the top, bit 1 of the top registers' read data register becomes set on a read of ``ID``. Its next value is B0's ORed with the read of ``ID``, which is the set of register states in which C0's next value is one and B0's zero. The patch looks for a B0 net that carries it and stops if there is none.
 
-No flop is needed, and the two changes are independent. ``eco/c0.patch`` is the RTL change on B0's copy, ``eco/c0_tb.patch`` the bench's change on B0's bench, and ``signoff/hqm_port-c0.toml`` and ``signoff/hqm-c0.toml`` the sign-off of both levels.
+The two changes are independent. ``eco/c0.patch`` is the RTL change on B0's copy, ``eco/c0_tb.patch`` the bench's change on B0's bench, and ``signoff/hqm_port-c0.toml`` and ``signoff/hqm-c0.toml`` the sign-off of both levels.
