@@ -129,7 +129,7 @@ targets-port-b0: $(B0_PORT)/final.def $(B0_PORT)/final.v
 		--timing-report $(B0_PORT)/final_timing.rpt $(addprefix --lef ,$(CHECKS_LEFS)) \
 		--config flow/port/config.tcl --openroad $(or $(OPENROAD),openroad) --work $(CHECKS)/targets_port_b0
 
-targets-top-b0: $(CHECKS_TOP_DEF) $(CHECKS_TOP_NETLIST) $(B0_PORT)/final.v $(B0_PORT)/views/hqm_port.lef
+targets-top-b0: $(CHECKS_TOP_DEF) $(CHECKS_TOP_NETLIST) $(B0_PORT)/final.v $(B0_PORT)/views/hqm_port.lef $(CHECKS_TOP_TIMING)
 	python3 scripts/check_targets.py --level hqm --def $(CHECKS_TOP_DEF) --netlist $(CHECKS_TOP_NETLIST) \
 		--timing-report $(CHECKS_TOP_TIMING) $(addprefix --lef ,$(CHECKS_LEFS) $(B0_PORT)/views/hqm_port.lef) \
 		--block $(B0_PORT)/final.v --block-master hqm_port --work $(CHECKS)/targets_top_b0

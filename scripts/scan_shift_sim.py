@@ -761,10 +761,15 @@ def main():
         for flop in chain.flops:
             on_chain.setdefault(flop, []).append(chain.scan_in)
     sequential = [name for name in design.instances if design.is_sequential(name) and not design.is_block(name)]
+    # Spare flops stay off the chains by the plan of metal-only changes, and so do those that a change
+    # has taken; the rest must all be on a chain.
+    spares = sorted(name for name in sequential if name.startswith("spare_") and name not in on_chain)
+    sequential = [name for name in sequential if name not in spares]
     off_chain = sorted(name for name in sequential if name not in on_chain)
     twice = sorted(name for name, ports in on_chain.items() if len(ports) > 1)
     report.line(not off_chain, "coverage", f"{len(sequential) - len(off_chain)} of {len(sequential)} flops on a chain"
-                + (f", off every chain: {off_chain[:6]}{' ...' if len(off_chain) > 6 else ''}" if off_chain else ""))
+                + (f", off every chain: {off_chain[:6]}{' ...' if len(off_chain) > 6 else ''}" if off_chain else "")
+                + f"; {len(spares)} spare flops left off by plan")
     if twice:
         report.line(False, "coverage", f"flops on more than one chain: {twice[:6]}")
 
