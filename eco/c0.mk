@@ -81,8 +81,9 @@ eco-top-c0: $(C0_TOP)/final.gds
 
 STAMP_FILES_eco-port-c0 = $(B0_PORT)/final.odb $(B0_PORT)/final.spef $(C0_PORT)/patch.tcl eco/c0_layout.tcl $(PORT_STAGE_FILES)
 STAMP_WORDS_eco-port-c0 = LEVEL=port $(PNR) eco/c0_layout.tcl $(PNR_VERSION)
-$(C0_PORT)/final.odb $(C0_PORT)/final.def $(C0_PORT)/final.v $(C0_PORT)/final.spef &: \
+$(C0_PORT)/final.odb $(C0_PORT)/final.def $(C0_PORT)/final.v $(C0_PORT)/final.spef $(C0_PORT)/scan_chains_cts.txt &: \
 		build/stamps/eco-port-c0.sum $(B0_PORT)/final.odb $(C0_PORT)/patch.tcl
+	cp $(B0_PORT)/scan_chains_cts.txt $(C0_PORT)/scan_chains_cts.txt
 	LEVEL=port RESULTS=$(C0_PORT) BASE=$(B0_PORT) PATCH=$(C0_PORT)/patch.tcl $(PNR) eco/c0_layout.tcl > $(C0_PORT)/eco.log 2>&1 || \
 		{ tail -30 $(C0_PORT)/eco.log; exit 1; }
 	head -1 $(C0_PORT)/eco_changes.txt
@@ -111,8 +112,10 @@ $(C0_PORT)/views/hqm_port_%.lib: build/stamps/views-port-c0.sum $(C0_PORT)/final
 STAMP_FILES_eco-top-c0 = $(B0_TOP_BASE)/final.odb $(B0_TOP_BASE)/final.spef $(C0_TOP)/patch.tcl eco/c0_layout.tcl \
 	$(C0_PORT)/views/hqm_port_slow.lib $(C0_PORT)/views/hqm_port_fast.lib $(filter-out $(PORT_SLOW_LIB) $(PORT_FAST_LIB),$(TOP_STAGE_FILES))
 STAMP_WORDS_eco-top-c0 = LEVEL=top $(PNR) eco/c0_layout.tcl $(PNR_VERSION)
-$(C0_TOP)/final.odb $(C0_TOP)/final.def $(C0_TOP)/final.v $(C0_TOP)/final.spef &: \
+$(C0_TOP)/final.odb $(C0_TOP)/final.def $(C0_TOP)/final.v $(C0_TOP)/final.spef $(C0_TOP)/scan_chains_cts.txt &: \
 		build/stamps/eco-top-c0.sum $(B0_TOP_BASE)/final.odb $(C0_TOP)/patch.tcl $(C0_PORT)/views/hqm_port_slow.lib
+	mkdir -p $(C0_TOP)
+	cp $(B0_TOP_BASE)/scan_chains_cts.txt $(C0_TOP)/scan_chains_cts.txt
 	LEVEL=top TOP_RESULTS=$(C0_TOP) BASE=$(B0_TOP_BASE) PATCH=$(C0_TOP)/patch.tcl PORT_LIB=$(C0_PORT)/views/hqm_port_slow.lib \
 		$(PNR) eco/c0_layout.tcl > $(C0_TOP)/eco.log 2>&1 || { tail -30 $(C0_TOP)/eco.log; exit 1; }
 	head -1 $(C0_TOP)/eco_changes.txt
@@ -124,3 +127,50 @@ STAMP_WORDS_gds-top-c0 = $(STREAM_TOP_GDS_C0)
 $(C0_TOP)/final.gds: build/stamps/gds-top-c0.sum $(C0_TOP)/final.def $(C0_PORT)/final.gds $(C0_PORT)/views/hqm_port.lef
 	$(STREAM_TOP_GDS_C0) > $(C0_TOP)/stream.log 2>&1 || { tail -20 $(C0_TOP)/stream.log; exit 1; }
 	tail -1 $(C0_TOP)/stream.log
+
+# C0 EQUIVALENCE
+# The routed C0 partition against the patched RTL.
+.PHONY: equiv-port-c0
+equiv-port-c0: $(C0_PORT)/equiv.pass
+
+STAMP_FILES_reference-port-c0 = $(C0_PORT_RTL)
+STAMP_WORDS_reference-port-c0 = $(call EQUIV_REF,hqm_port,$(C0_PORT)/ref.v,$(C0_PORT_RTL)) $(SYNTH_VERSION)
+$(C0_PORT)/ref.v: build/stamps/reference-port-c0.sum
+	mkdir -p $(@D)
+	$(call EQUIV_REF,hqm_port,$@,$(C0_PORT_RTL)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+STAMP_FILES_equiv-port-c0 = $(C0_PORT)/ref.v $(C0_PORT)/final.v $(C0_PORT)/synth.v $(EQUIV_TOOL_FILES)
+STAMP_WORDS_equiv-port-c0 = $(C0_PORT)/final.v $(EQUIV_VERSION)
+$(C0_PORT)/equiv.pass: build/stamps/equiv-port-c0.sum $(C0_PORT)/ref.v $(C0_PORT)/final.v $(C0_PORT)/synth.v
+	rm -f $@
+	$(call EQUIV,hqm_port,$(C0_PORT)/equiv,$(C0_PORT)/final.v,$(C0_PORT)/ref.v,$(C0_PORT)/stages)
+	touch $@
+
+# C0 PROJECT CHECKS
+# Scan shift, targets and flat timing of C0, with the C0 top and partition. The spare flops that C0
+# uses stay off the chains, so the layout stages copy B0's chain files.
+.PHONY: scan-sim-port-c0 scan-sim-top-c0 targets-port-c0 targets-top-c0 flat-timing-c0
+scan-sim-port-c0: $(C0_PORT)/final.v $(C0_PORT)/scan_chains_cts.txt
+	python3 scripts/scan_shift_sim.py --netlist $(C0_PORT)/final.v --chains $(C0_PORT)/scan_chains_cts.txt \
+		--work $(CHECKS)/scan_sim_port_c0
+
+scan-sim-top-c0: $(C0_TOP)/final.v $(C0_PORT)/final.v
+	python3 scripts/scan_shift_sim.py --netlist $(C0_TOP)/final.v --block $(C0_PORT)/final.v \
+		--work $(CHECKS)/scan_sim_top_c0
+
+targets-port-c0: $(C0_PORT)/final.def $(C0_PORT)/final.v
+	python3 scripts/check_targets.py --level hqm_port --def $(C0_PORT)/final.def --netlist $(C0_PORT)/final.v \
+		--timing-report $(C0_PORT)/final_timing.rpt $(addprefix --lef ,$(CHECKS_LEFS)) \
+		--config flow/port/config.tcl --openroad $(or $(OPENROAD),openroad) --work $(CHECKS)/targets_port_c0
+
+$(CHECKS)/latency_top_c0.rpt: $(C0_TOP)/final.odb $(C0_TOP)/final.spef $(C0_PORT)/views/hqm_port_slow.lib flow/register_latency.tcl
+	mkdir -p $(@D)
+	$(call REGISTER_LATENCY,$(C0_TOP),$(C0_PORT)/views/hqm_port_slow.lib,$@)
+
+targets-top-c0: $(C0_TOP)/final.def $(C0_TOP)/final.v $(C0_PORT)/final.v $(C0_PORT)/views/hqm_port.lef $(CHECKS)/latency_top_c0.rpt
+	python3 scripts/check_targets.py --level hqm --def $(C0_TOP)/final.def --netlist $(C0_TOP)/final.v \
+		--timing-report $(CHECKS)/latency_top_c0.rpt $(addprefix --lef ,$(CHECKS_LEFS) $(C0_PORT)/views/hqm_port.lef) \
+		--block $(C0_PORT)/final.v --block-master hqm_port --work $(CHECKS)/targets_top_c0
+
+flat-timing-c0:
+	$(MAKE) flat-timing FLAT=build/flat-c0 FLAT_TOP_RUN=$(SIGNOFF_OUT)/hqm-c0 FLAT_PORT_RUN=$(SIGNOFF_OUT)/hqm_port-c0

@@ -53,6 +53,9 @@ def main():
     parser.add_argument("--rtl", nargs=2, required=True, metavar=("A0", "B0"), help="the two RTL folders")
     parser.add_argument("--register-file", action="append", default=[], help="an RTL file that sets ports or registers")
     parser.add_argument("--module", default="hqm_port")
+    parser.add_argument("--names", nargs=2, default=("A0", "B0"), metavar=("OLD", "NEW"))
+    parser.add_argument("--expect", action="append", default=[], metavar="FILE=CHANGE",
+                        help="a register file that must differ, with the change at the ports or registers that it makes")
     args = parser.parse_args()
     failures = 0
 
@@ -79,15 +82,35 @@ def main():
 
     # REGISTER MAP
     # The ports and registers are set by these files alone, so they must not change.
+    expected = dict(item.split("=", 1) for item in args.expect)
+    for name in expected:
+        if name not in args.register_file:
+            sys.exit(f"{name} is expected to change but is not a register file")
+    changes = []
     for name in args.register_file:
         a0_file, b0_file = (os.path.join(folder, name) for folder in args.rtl)
-        report(f"RTL {name}", filecmp.cmp(a0_file, b0_file, shallow=False))
+        same = filecmp.cmp(a0_file, b0_file, shallow=False)
+        if name in expected:
+            # An expected change must be there, and it is named.
+            if same:
+                report(f"RTL {name}", False, "the specified change is missing")
+            else:
+                print(f"{'RTL ' + name:<34} changed  {expected[name]}")
+                changes.append(expected[name])
+        else:
+            report(f"RTL {name}", same)
     others = sorted(name for name in os.listdir(args.rtl[0])
                     if name.endswith(".sv") and not filecmp.cmp(os.path.join(args.rtl[0], name),
                                                                os.path.join(args.rtl[1], name), shallow=False))
     print(f"{'RTL files changed':<34} {', '.join(others) or 'none'}")
 
-    print(f"A0 against B0: {'no difference at the ports and registers' if failures == 0 else f'{failures} differences'}")
+    old, new = args.names
+    if failures:
+        print(f"{old} against {new}: {failures} unexpected differences")
+    elif changes:
+        print(f"{old} against {new}: {len(changes)} differences at the ports and registers, as specified: {'; '.join(changes)}")
+    else:
+        print(f"{old} against {new}: no difference at the ports and registers")
     sys.exit(1 if failures else 0)
 
 

@@ -8,14 +8,17 @@ HANDOFF_A0_PORT ?= $(PORT)
 HANDOFF_B0_TOP ?= $(HANDOFF_A0_TOP)
 HANDOFF_B0_PORT ?= build/b0/hqm_port
 HANDOFF_B0_RTL ?= build/b0/rtl
+HANDOFF_C0_TOP ?= build/c0/hqm
+HANDOFF_C0_PORT ?= build/c0/hqm_port
+HANDOFF_C0_RTL ?= build/c0/rtl
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_TOP_SETTINGS := flow/stage.tcl flow/top/config.tcl flow/top/procs.tcl
 PYTHON ?= python3
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-b0-inputs
-handoff: handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b0-inputs handoff-c0
+handoff: handoff-a0 handoff-b0 handoff-c0
 
 # The B0 partition's files come first, so that a missing one stops the run before anything of A0 is built.
 HANDOFF_B0_INPUTS = $(addprefix $(HANDOFF_B0_PORT)/,final.v final.spef final.gds views/hqm_port.lef \
@@ -109,6 +112,7 @@ endef
 
 $(eval $(call HANDOFF_REVISION,a0,A0))
 $(eval $(call HANDOFF_REVISION,b0,B0))
+$(eval $(call HANDOFF_REVISION,c0,C0))
 
 # A0 GDS
 # The top's own GDS already holds the A0 partition.
@@ -147,6 +151,33 @@ $(HANDOFF_B0_LOGS)/compare.txt: $(HANDOFF_A0_DIR)/hqm_port/hqm_port.lef $(HANDOF
 		--lib $(HANDOFF_A0_DIR)/hqm_port/hqm_port_slow.lib $(HANDOFF_B0_DIR)/hqm_port/hqm_port_slow.lib \
 		--netlist $(HANDOFF_A0_DIR)/hqm_port/hqm_port.v $(HANDOFF_B0_DIR)/hqm_port/hqm_port.v \
 		--rtl rtl $(HANDOFF_B0_RTL) $(addprefix --register-file ,$(HANDOFF_REGISTER_RTL)) > $@.new \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# C0 GDS
+# The C0 top's own GDS already holds the C0 partition.
+$(HANDOFF_C0_DIR)/hqm/hqm.gds: $(HANDOFF_C0_TOP)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# B0 AGAINST C0
+# C0 is a metal-only change on B0: the same partition pins, outline and ports, and exactly the two
+# register changes of the specification.
+HANDOFF_C0_CHANGES := --expect "hqm_pkg.sv=ID reads 0x48514D02, the revision in its low byte" \
+	--expect "hqm_port.sv=DEQ_COUNT counts a header when its word 1 is taken on the egress stream"
+handoff-c0: $(HANDOFF_C0_LOGS)/compare.txt
+
+$(HANDOFF_C0_LOGS)/compare.txt: $(HANDOFF_B0_DIR)/hqm_port/hqm_port.lef $(HANDOFF_C0_DIR)/hqm_port/hqm_port.lef \
+		$(HANDOFF_B0_DIR)/hqm_port/hqm_port_slow.lib $(HANDOFF_C0_DIR)/hqm_port/hqm_port_slow.lib \
+		$(HANDOFF_B0_DIR)/hqm_port/hqm_port.v $(HANDOFF_C0_DIR)/hqm_port/hqm_port.v \
+		$(addprefix $(HANDOFF_C0_RTL)/,$(HANDOFF_REGISTER_RTL)) flow/compare_revisions.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/compare_revisions.py --names B0 C0 $(HANDOFF_C0_CHANGES) \
+		--lef $(HANDOFF_B0_DIR)/hqm_port/hqm_port.lef $(HANDOFF_C0_DIR)/hqm_port/hqm_port.lef \
+		--lib $(HANDOFF_B0_DIR)/hqm_port/hqm_port_slow.lib $(HANDOFF_C0_DIR)/hqm_port/hqm_port_slow.lib \
+		--netlist $(HANDOFF_B0_DIR)/hqm_port/hqm_port.v $(HANDOFF_C0_DIR)/hqm_port/hqm_port.v \
+		--rtl $(HANDOFF_B0_RTL) $(HANDOFF_C0_RTL) $(addprefix --register-file ,$(HANDOFF_REGISTER_RTL)) > $@.new \
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@

@@ -1,9 +1,9 @@
 # SIGN-OFF
-# Both levels of A0 and B0 are built to GDS and judged whole, each partition ahead of its top, since
-# the top's levels check reads its verdict. By default the four runs follow each other: the
-# partitions first, while the tops are still being laid out (with make -j2), then hqm and hqm-b0.
-# With SIGNOFF_TOPS_TOGETHER=1 and make -j2, each top starts once its own partition has passed, so
-# hqm runs beside hqm_port-b0 and then beside hqm-b0, with seven jobs each. Two tops side by side
+# Both levels of A0, B0 and C0 are built to GDS and judged whole, each partition ahead of its top,
+# since the top's levels check reads its verdict. By default the six runs follow each other: the
+# partitions first, while the tops are still being laid out (with make -j2), then hqm, hqm-b0 and
+# hqm-c0. With SIGNOFF_TOPS_TOGETHER=1 and make -j2, each top starts once its own partition has
+# passed, with seven jobs each. Two tops side by side
 # need most of a 48 GB machine. The project's own checks follow. Every step runs, and the
 # rule fails at the end if any failed.
 #
@@ -18,19 +18,27 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 SIGNOFF_CHECKS := flat-timing scan-sim-port scan-sim-top targets-port targets-top
 SIGNOFF_CHECKS_B0 := equiv-port-b0 proof-b0 flat-timing-b0 scan-sim-port-b0 scan-sim-top-b0 targets-port-b0 targets-top-b0
+SIGNOFF_CHECKS_C0 := equiv-port-c0 flat-timing-c0 scan-sim-port-c0 scan-sim-top-c0 targets-port-c0 targets-top-c0 \
+	spares-port spares-top spares-port-b0 spares-port-c0 spares-top-c0 bench-c0-on-b0 bench-c0-class-off
+SIGNOFF_CONFIGS := hqm_port hqm_port-b0 hqm_port-c0 hqm hqm-b0 hqm-c0
 SIGNOFF_SOURCES = $(filter-out runs/%,$(shell git ls-files))
 signoff_design = $(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/$(1).toml)
 signoff_built = $(filter-out $(SIGNOFF_OUT)/%,$(sort $(patsubst "%",%,$(shell grep -ho '"build/[^"]*"' signoff/$(1).toml $(call signoff_design,$(1))))))
 
-# hqm and hqm-b0 read their partition's verdict; the order-only lists set the order of the rest.
+# Each top reads its partition's verdict; the order-only lists set the order of the rest.
 SIGNOFF_TOPS_TOGETHER ?= 0
 SIGNOFF_BELOW_hqm := $(SIGNOFF_OUT)/hqm_port.pass
 SIGNOFF_BELOW_hqm-b0 := $(SIGNOFF_OUT)/hqm_port-b0.pass
+SIGNOFF_BELOW_hqm-c0 := $(SIGNOFF_OUT)/hqm_port-c0.pass
 $(SIGNOFF_OUT)/hqm_port-b0.pass: | $(SIGNOFF_OUT)/hqm_port.pass
+$(SIGNOFF_OUT)/hqm_port-c0.pass: | $(SIGNOFF_OUT)/hqm_port-b0.pass
 SIGNOFF_RUN_JOBS = $(if $(filter 1,$(SIGNOFF_TOPS_TOGETHER)),7,$(SIGNOFF_JOBS))
 ifneq ($(SIGNOFF_TOPS_TOGETHER),1)
-$(SIGNOFF_OUT)/hqm.pass: | $(SIGNOFF_OUT)/hqm_port-b0.pass
+$(SIGNOFF_OUT)/hqm.pass: | $(SIGNOFF_OUT)/hqm_port-c0.pass
 $(SIGNOFF_OUT)/hqm-b0.pass: | $(SIGNOFF_OUT)/hqm.pass
+$(SIGNOFF_OUT)/hqm-c0.pass: | $(SIGNOFF_OUT)/hqm-b0.pass
+else
+$(SIGNOFF_OUT)/hqm-c0.pass: | $(SIGNOFF_OUT)/hqm.pass
 endif
 
 define SIGNOFF_CONFIG
@@ -44,7 +52,7 @@ $(SIGNOFF_OUT)/$(1).pass: build/stamps/signoff-$(1).sum $$(call signoff_built,$(
 	grep '^SIGNOFF PASS $(1):' $(SIGNOFF_OUT)/$(1).out > $$@.new \
 		&& mv $$@.new $$@ || { rm -f $$@.new; echo $(1) >> $(SIGNOFF_FAILED); }
 endef
-$(foreach config,hqm_port hqm_port-b0 hqm hqm-b0,$(eval $(call SIGNOFF_CONFIG,$(config))))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call SIGNOFF_CONFIG,$(config))))
 
 .PHONY: signoff signoff-start
 signoff-start:
@@ -53,13 +61,14 @@ signoff-start:
 
 signoff: signoff-start
 	$(MAKE) signoff-runs
-	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_B0); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_B0) $(SIGNOFF_CHECKS_C0); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	python3 tools/bench_fourstate.py || echo four-state >> $(SIGNOFF_FAILED)
 	python3 tools/bench_fourstate.py --design designs/hqm-b0.json --work build/tb/fourstate-b0 || echo four-state-b0 >> $(SIGNOFF_FAILED)
+	python3 tools/bench_fourstate.py --design designs/hqm-c0.json --work build/tb/fourstate-c0 || echo four-state-c0 >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "sign-off passed: hqm_port, hqm, hqm_port-b0, hqm-b0 and the project's checks"
+	@echo "sign-off passed: hqm_port, hqm, hqm_port-b0, hqm-b0, hqm_port-c0, hqm-c0 and the project's checks"
 
-# Every layout, then the four runs. A run that fails is listed and the others go on.
+# Every layout, then the six runs. A run that fails is listed and the others go on.
 .PHONY: signoff-runs
-signoff-runs: finish views $(TOP)/synth.v finish-top rtl-b0 tb-b0 eco-b0 gds-top-b0 \
-	$(foreach config,hqm_port hqm_port-b0 hqm hqm-b0,$(SIGNOFF_OUT)/$(config).pass)
+signoff-runs: finish views $(TOP)/synth.v finish-top rtl-b0 tb-b0 eco-b0 gds-top-b0 rtl-c0 tb-c0 synth-port-c0 synth-top-c0 eco-c0 \
+	$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config).pass)
