@@ -174,3 +174,16 @@ targets-top-c0: $(C0_TOP)/final.def $(C0_TOP)/final.v $(C0_PORT)/final.v $(C0_PO
 
 flat-timing-c0:
 	$(MAKE) flat-timing FLAT=build/flat-c0 FLAT_TOP_RUN=$(SIGNOFF_OUT)/hqm-c0 FLAT_PORT_RUN=$(SIGNOFF_OUT)/hqm_port-c0
+
+# C0 PICTURES
+# Each level's C0 layout with its spares, and those that C0 took, highlighted.
+.PHONY: picture-c0
+picture-c0: $(C0_PORT)/spares.png $(C0_TOP)/spares.png
+
+$(C0_PORT)/spares.png: $(C0_PORT)/final.def $(C0_PORT)/patch.tcl flow/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=port PICTURE_DEF=$< PICTURE_USED=$(C0_PORT)/patch.tcl PICTURE_WIDTH=1000 PICTURE_PNG=$@ \
+		$(OPENROAD) -exit -no_splash flow/spares_picture.tcl > $(C0_PORT)/spares_picture.log 2>&1 || { tail -20 $(C0_PORT)/spares_picture.log; exit 1; }
+
+$(C0_TOP)/spares.png: $(C0_TOP)/final.def $(C0_TOP)/patch.tcl flow/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=top PICTURE_DEF=$< PICTURE_USED=$(C0_TOP)/patch.tcl PICTURE_WIDTH=2400 PICTURE_PNG=$@ \
+		$(OPENROAD) -exit -no_splash flow/spares_picture.tcl > $(C0_TOP)/spares_picture.log 2>&1 || { tail -20 $(C0_TOP)/spares_picture.log; exit 1; }
