@@ -514,6 +514,8 @@ def main():
             elif hold == "through logic" and behind_port_hold_cell(design, name):
                 hold_ports["through logic, behind a port buffer resized to a hold cell"] += 1
             key = f"hold: {hold}"
+        elif name.startswith("spare_"):
+            key = "spare cells"
         elif cell["master"].startswith("TIE"):
             key = "tie cells"
         elif name in lane_repeaters:

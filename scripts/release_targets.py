@@ -5,16 +5,17 @@ import re
 import sys
 
 # TARGETS
-# Release 1.1's figures beside each, from top-account-1 and release-1.1.
+# Release 1.3 must hold release 1.2's figures (release-1.2), given beside each. The overflow may be no
+# worse than release 1.2's; its own target of zero stays open in signoff/pending.
 TARGETS = [
-    ("top_cells", "top's own placed cells", 45000, 51792, 0),
-    ("lane_repeaters", "lane repeaters", 9500, 14164, 0),
-    ("top_power_mw", "top's own power, workload run, TT (mW)", 28.0, 30.64, 2),
-    ("block_power_mw", "block power at sign-off (mW)", 286.5, 289.29, 2),
-    ("top_slvt_pct", "top SLVT share (%)", 6.0, 12.8, 1),
-    ("port_input_hold", "input-port hold buffers per partition", 450, 907, 0),
-    ("overflow_first", "top global-route overflow, first route (tracks)", 0, 1336, 0),
-    ("overflow_repaired", "top global-route overflow, after the repair (tracks)", 0, 1311, 0),
+    ("top_cells", "top's own placed cells, spares aside", 45000, 44669, 0),
+    ("lane_repeaters", "lane repeaters", 9500, 9053, 0),
+    ("top_power_mw", "top's own power with its spares, workload run, TT (mW)", 28.0, 26.04, 2),
+    ("block_power_mw", "block power at sign-off (mW)", 286.5, 284.32, 2),
+    ("top_slvt_pct", "top SLVT share, spares aside (%)", 6.0, 1.3, 1),
+    ("port_input_hold", "input-port hold buffers per partition", 450, 382, 0),
+    ("overflow_first", "top global-route overflow, first route (tracks)", 55, 55, 0),
+    ("overflow_repaired", "top global-route overflow, after the repair (tracks)", 53, 53, 0),
 ]
 
 
@@ -123,11 +124,16 @@ def main():
         if "top" in tables:
             top = tables["top"]
             partitions = top.get("partitions", {"cells": "0", "slvt": "0", "total_mw": "0"})
-            cells = number(top["total"]["cells"], args.top_classes) - number(partitions["cells"], args.top_classes)
+            # The spares of the base are not counted in the top's own cells.
+            spares = top.get("spare cells", {"cells": "0", "slvt": "0", "total_mw": "0"})
+            cells = (number(top["total"]["cells"], args.top_classes) - number(partitions["cells"], args.top_classes)
+                     - number(spares["cells"], args.top_classes))
+            figures["top_spare_cells"] = number(spares["cells"], args.top_classes)
             figures["top_cells"] = cells
             figures["top_power_mw"] = number(top["total"]["total_mw"], args.top_classes) - number(
                 partitions["total_mw"], args.top_classes)
-            figures["top_slvt_pct"] = 100.0 * number(top["total"]["slvt"], args.top_classes) / cells
+            figures["top_slvt_pct"] = 100.0 * (number(top["total"]["slvt"], args.top_classes)
+                                               - number(spares["slvt"], args.top_classes)) / cells
     except Missing as error:
         problems.append(str(error))
     try:
@@ -156,7 +162,9 @@ def main():
         value = figures[key]
         ok = value <= limit
         failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'} {key}: {value:,.{digits}f} against at most {limit:,} ({label}; release 1.1 {before:,})")
+        print(f"{'PASS' if ok else 'FAIL'} {key}: {value:,.{digits}f} against at most {limit:,} ({label}; release 1.2 {before:,})")
+    if "top_spare_cells" in figures:
+        print(f"top spare cells, not counted above: {figures['top_spare_cells']:,.0f}")
     for problem in problems:
         print(f"FAIL input: {problem}")
     print(f"{len(TARGETS) - failed} passed, {failed} failed")
