@@ -97,7 +97,7 @@ early-top: $(TOP)/synth.v
 # Each step writes its log to build/ci/STEP.log; scripts/ci.sh runs them side by side and counts them.
 CI_JOBS := 4
 
-.PHONY: ci ci-flow ci-early-port ci-early-top ci-function-port ci-function-top ci-function-b0 ci-model
+.PHONY: ci ci-flow ci-early-port ci-early-top ci-function-port ci-function-top ci-function-b0 ci-function-c0 ci-model
 ci:
 	bash scripts/ci.sh
 
@@ -118,6 +118,11 @@ ci-function-top:
 # B0's RTL and bench are patched copies, so a landing that breaks either patch fails here.
 ci-function-b0: rtl-b0 tb-b0 proof-b0
 	signoff run -j $(CI_JOBS) signoff/hqm_port-b0.toml --only lock,design,bench,coverage --out build/ci/function-b0
+
+# C0's RTL and bench are patched from B0's copies. Its bench must also fail on B0 and on a copy that
+# decodes the class one off.
+ci-function-c0: rtl-c0 tb-c0 bench-c0-on-b0 bench-c0-class-off
+	signoff run -j $(CI_JOBS) signoff/hqm_port-c0.toml --only lock,design,bench,coverage --out build/ci/function-c0
 
 ci-model:
 	python3 -m pytest -q model

@@ -7,7 +7,7 @@ mkdir -p build/ci
 make synth-port synth-top place > build/ci/build.log 2>&1
 build_status=$?
 
-steps=(ci-model ci-function-port ci-function-top ci-function-b0 ci-flow ci-early-port ci-early-top)
+steps=(ci-model ci-function-port ci-function-top ci-function-b0 ci-function-c0 ci-flow ci-early-port ci-early-top)
 declare -A pids
 for step in "${steps[@]}"; do
     if [ $build_status -ne 0 ] && [[ $step == ci-flow || $step == ci-early-* ]]; then
