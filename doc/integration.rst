@@ -3,12 +3,12 @@ HQM integration notes
 
 HQM is delivered as one hardened block, ``hqm``, for each of the eight slices of the switch. It sits between the ingress and egress pipes of its slice, which is why its outline is long and narrow (6:1, 1,204.848 x 200.610 um). Inside it are eight copies of the partition ``hqm_port`` (``u_port0`` to ``u_port7``, west to east), each 136.728 x 144.720 um. Ports, registers and behaviour are given in "HQM interface", and the design in "HQM specification".
 
-Two revisions are delivered. A0 is built from ``rtl/``. B0 is an ECO on the routed A0 partition ("HQM specification", section "ECO for B0"). The B0 top is the A0 top with the B0 partition in its eight places: the top's netlist, placement and wiring are the same, and only the partition's views and layout change.
+Three revisions are delivered. A0 is built from ``rtl/``. B0 is an ECO on the routed A0 partition ("HQM specification", section "ECO for B0"). The B0 top is the A0 top with the B0 partition in its eight places: the top's netlist, placement and wiring are the same, and only the partition's views and layout change. C0 is a metal-only change on B0 at both levels ("HQM specification", section "Revision C0").
 
 Views
 -----
 
-``make handoff`` writes the views of both revisions, ``make handoff-a0`` and ``make handoff-b0`` one each. Each revision gets a folder ``build/handoff/<revision>`` (``HANDOFF_OUT``) with ``hqm/`` for the block and ``hqm_port/`` for the partition. The databases they come from are set by ``HANDOFF_A0_TOP``, ``HANDOFF_A0_PORT`` and ``HANDOFF_B0_PORT`` (``build/hqm``, ``build/hqm_port`` and ``build/b0/hqm_port`` by default). The partition's views are needed only for flat timing across the hierarchy.
+``make handoff`` writes the views of the three revisions, ``make handoff-a0``, ``make handoff-b0`` and ``make handoff-c0`` one each. Each revision gets a folder ``build/handoff/<revision>`` (``HANDOFF_OUT``) with ``hqm/`` for the block and ``hqm_port/`` for the partition. The databases they come from are set by ``HANDOFF_A0_TOP``, ``HANDOFF_A0_PORT`` and ``HANDOFF_B0_PORT`` (``build/hqm``, ``build/hqm_port`` and ``build/b0/hqm_port`` by default). The partition's views are needed only for flat timing across the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +330,314 @@ A0 and B0 have the same ports, pins, outline, clock tree and power grid, so B0 h
      - same; only ``hqm_bank_ctrl.sv`` differs
 
 A missing B0 file stops ``make handoff-b0`` at its start with the name of that file.
+
+C0 is a metal-only change on B0 at both levels: its cells, their places and the fill are B0's, and only wiring changes. Two things differ at the ports and registers. ``DEQ_COUNT[c]`` counts a header when its word 1 is taken on the egress stream, and ``ID`` reads ``0x48514D02``. ``make handoff-c0`` holds C0 against B0 like B0 against A0, and fails unless the pins, outline, timing model pins and netlist ports are the same and exactly the two register files that carry those changes differ (``hqm_pkg.sv`` and ``hqm_port.sv``). C0 has its own top netlist, SPEF and GDS, since the top's change reads the identifier.
+
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for metal-only changes ("HQM specification", section "Metal-only changes"). A partition cluster holds three ``INVx2``, one ``BUFx2``, three ``NAND2x1``, three ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1`` and one ``XOR2xp5`` (all LVT), two ``SDFHx1`` (RVT) and a ``TIEHIx1`` and ``TIELOx1``. A top cluster holds three ``INVx3``, two ``BUFx4f``, four ``NAND2x1p5``, four ``NOR2x1p5``, one ``AOI21x1``, one ``OAI21x1``, one ``XOR2x1``, two ``SDFHx1`` and the two ties. A spare is named ``spare_<cluster>_<role>_<index>`` (``spare_c07_nand2_1``, ``spare_c07_flop_0``), and its cluster's tie-low net ``spare_<cluster>_tie_low``. Every spare input is tied low, except the flops' clocks, which are on an ungated leaf of ``clk`` (``axi_clk`` at ``c01`` of the top). No spare is on a scan chain, and every output is open.
+
+The partition has 25 clusters (425 cells, 2.0% of its 21,376 placed cells) and the top 42 (840 cells, 1.8% of 45,509). Every cell of the partition lies within 25.3 um of a spare gate and 25.9 um of a spare flop, and every cell of the top within 54.4 and 55.3 um (``make spares-port``, ``make spares-top``). The tables give each cluster's centre, as the spare stage placed it for release 1.3 (``flow/spares.tcl`` writes them to ``spares.txt`` in each level's build folder); its cells stand within about 4 um of it.
+
+.. list-table:: Spare clusters of hqm_port (partition coordinates)
+   :header-rows: 1
+
+   * - Cluster
+     - x (um)
+     - y (um)
+     - Placed for
+   * - ``c00``
+     - 66.5
+     - 89.8
+     - the control column (bank choice)
+   * - ``c01``
+     - 33.9
+     - 130.1
+     - the register block
+   * - ``c02``
+     - 66.0
+     - 6.1
+     - the egress output register
+   * - ``c03``
+     - 58.1
+     - 125.9
+     - cover
+   * - ``c04``
+     - 61.9
+     - 66.1
+     - cover
+   * - ``c05``
+     - 106.0
+     - 125.8
+     - cover
+   * - ``c06``
+     - 106.1
+     - 10.0
+     - cover
+   * - ``c07``
+     - 17.9
+     - 126.0
+     - cover
+   * - ``c08``
+     - 22.1
+     - 10.0
+     - cover
+   * - ``c09``
+     - 74.0
+     - 125.9
+     - cover
+   * - ``c10``
+     - 126.0
+     - 134.1
+     - cover
+   * - ``c11``
+     - 42.0
+     - 18.4
+     - cover
+   * - ``c12``
+     - 86.0
+     - 18.0
+     - cover
+   * - ``c13``
+     - 82.0
+     - 141.8
+     - cover
+   * - ``c14``
+     - 50.1
+     - 126.1
+     - cover
+   * - ``c15``
+     - 122.0
+     - 13.9
+     - cover
+   * - ``c16``
+     - 53.9
+     - 89.5
+     - cover
+   * - ``c17``
+     - 109.9
+     - 118.1
+     - cover
+   * - ``c18``
+     - 6.0
+     - 134.1
+     - cover
+   * - ``c19``
+     - 22.0
+     - 81.9
+     - cover
+   * - ``c20``
+     - 54.0
+     - 50.1
+     - cover
+   * - ``c21``
+     - 110.0
+     - 86.0
+     - cover
+   * - ``c22``
+     - 6.0
+     - 18.0
+     - cover
+   * - ``c23``
+     - 110.0
+     - 37.9
+     - cover
+   * - ``c24``
+     - 54.0
+     - 37.9
+     - cover
+
+.. list-table:: Spare clusters of hqm (block coordinates)
+   :header-rows: 1
+
+   * - Cluster
+     - x (um)
+     - y (um)
+     - Placed for
+   * - ``c00``
+     - 152.3
+     - 172.9
+     - the top registers' read data
+   * - ``c01``
+     - 17.3
+     - 162.4
+     - the AXI slave
+   * - ``c02``
+     - 47.5
+     - 167.3
+     - the register-bus root
+   * - ``c03``
+     - 697.6
+     - 187.6
+     - cover, strip
+   * - ``c04``
+     - 592.5
+     - 187.4
+     - cover, strip
+   * - ``c05``
+     - 492.6
+     - 182.3
+     - cover, strip
+   * - ``c06``
+     - 792.5
+     - 177.4
+     - cover, strip
+   * - ``c07``
+     - 407.5
+     - 172.4
+     - cover, strip
+   * - ``c08``
+     - 1047.6
+     - 167.4
+     - cover, strip
+   * - ``c09``
+     - 252.5
+     - 167.5
+     - cover, strip
+   * - ``c10``
+     - 952.3
+     - 167.4
+     - cover, strip
+   * - ``c11``
+     - 852.5
+     - 172.5
+     - cover, strip
+   * - ``c12``
+     - 647.5
+     - 157.5
+     - cover, strip
+   * - ``c13``
+     - 537.5
+     - 157.5
+     - cover, strip
+   * - ``c14``
+     - 752.5
+     - 157.5
+     - cover, strip
+   * - ``c15``
+     - 347.5
+     - 177.5
+     - cover, strip
+   * - ``c16``
+     - 1137.5
+     - 152.6
+     - cover, strip
+   * - ``c17``
+     - 447.5
+     - 157.5
+     - cover, strip
+   * - ``c18``
+     - 1127.5
+     - 2.8
+     - cover, egress band
+   * - ``c19``
+     - 972.5
+     - 2.8
+     - cover, egress band
+   * - ``c20``
+     - 102.5
+     - 2.8
+     - cover, egress band
+   * - ``c21``
+     - 702.5
+     - 2.8
+     - cover, egress band
+   * - ``c22``
+     - 837.5
+     - 2.8
+     - cover, egress band
+   * - ``c23``
+     - 262.5
+     - 2.8
+     - cover, egress band
+   * - ``c24``
+     - 557.5
+     - 2.8
+     - cover, egress band
+   * - ``c25``
+     - 392.5
+     - 2.8
+     - cover, egress band
+   * - ``c26``
+     - 997.5
+     - 177.5
+     - cover, strip
+   * - ``c27``
+     - 192.5
+     - 177.5
+     - cover, strip
+   * - ``c28``
+     - 467.5
+     - 2.7
+     - cover, egress band
+   * - ``c29``
+     - 177.5
+     - 2.7
+     - cover, egress band
+   * - ``c30``
+     - 1057.5
+     - 2.7
+     - cover, egress band
+   * - ``c31``
+     - 92.5
+     - 177.5
+     - cover, strip
+   * - ``c32``
+     - 617.5
+     - 2.7
+     - cover, egress band
+   * - ``c33``
+     - 887.5
+     - 177.5
+     - cover, strip
+   * - ``c34``
+     - 1197.5
+     - 2.8
+     - cover, egress band
+   * - ``c35``
+     - 1172.5
+     - 177.5
+     - cover, strip
+   * - ``c36``
+     - 27.5
+     - 32.5
+     - cover, AXI region
+   * - ``c37``
+     - 767.5
+     - 2.7
+     - cover, egress band
+   * - ``c38``
+     - 907.5
+     - 2.7
+     - cover, egress band
+   * - ``c39``
+     - 322.5
+     - 2.7
+     - cover, egress band
+   * - ``c40``
+     - 312.5
+     - 177.5
+     - cover, strip
+   * - ``c41``
+     - 1107.5
+     - 177.5
+     - cover, strip
+
+C0 uses 35 spares of each partition (4 flops) and 8 of the top, listed in ``runs/eco-c0-1.rst``. The four spare flops that C0 uses hold state in every partition and are not on a scan chain, so they are not covered by scan test.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change on the latest revision W makes revision X like this:
+
+1. Write the RTL change as ``eco/<x>.patch`` on W's RTL copy and the bench's change as ``eco/<x>_tb.patch`` on W's bench, and copy the ``rtl-c0``, ``tb-c0`` and ``synth-*-c0`` rules of ``eco/c0.mk``. Show the bench passing on X and failing on W.
+2. Synthesize X at each level it changes. ``eco/c0_patch.py`` shows how to find the change: the registers whose next state differs, the nets of W that the change reads, found by simulation, the loads that must move, and the new logic as NAND2, NOR2, inverters, buffers and spare flops. The patch must simulate equal to X at every register, and where the change reads few registers it is held to X over its full truth table.
+3. Run the layout stage (``eco/c0_layout.tcl``) on W's routed database. It fails if any cell is added, removed, moved or resized, or if the router leaves a marker. Read ``eco_paths.rpt``: each used spare's worst setup and hold path. A hold miss needs spare buffers as delay in the patch, since no hold cell can be added.
+4. Give X a sign-off configuration like ``signoff/hqm_port-c0.toml`` whose ``[frozen]`` table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against W's final DEF, with ``cells_added``, ``cells_removed`` and ``cells_moved`` at most 0, and run it with the project's checks (``spares-*``, ``scan-sim-*``, ``targets-*``, flat timing).
+5. Extend ``make handoff`` with X and name the specified differences in its comparison with W.
+
+If a gate of the change finds no spare of its kind close enough for its timing, the clusters are changed in the base, not the rules of the change.
 
 What the views leave out
 ------------------------
