@@ -222,3 +222,21 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - 55 / 53 tracks, accepted
      - 0
      - top 44,669 cells, block 284.32 mW, top IR 1.48% on VSS; 101 minutes
+   * - ``spares-1``
+     - both, A0 and B0
+     - spare clusters in place of fill on the routed layouts; partitions signed off in the working build
+     - A0 +137.2, B0 +23.4 (partition); top +17.7 (flow)
+     - 0
+     - A0 +11.3, B0 +11.4 (partition); top +6.8 at FF (flow)
+     - 55 / 53 tracks
+     - 0
+     - 425 spares in the partition (2.0%), 840 at the top (1.8%); a first build against the partition's views with spares gave 46,463 top cells and 95 / 61 tracks
+   * - ``eco-c0-1``
+     - both, C0
+     - C0 as a metal-only change on B0, partition signed off but for its record row
+     - +23.4 (partition, B0's path); C0 paths +285.1 and +54.7 (flow)
+     - 0
+     - +11.4; C0 paths +39.4 and +64.8 at FF (flow)
+     - 
+     - 0
+     - 0 cells added, removed or moved; 37 and 8 spares used; 69 and 22 nets routed again
