@@ -1,5 +1,6 @@
 import argparse
 import itertools
+import math
 import re
 import sys
 
@@ -11,6 +12,9 @@ SPARE = re.compile(r"^spare_(c\d+)_([a-z0-9]+)_(\d+)$")
 GATE_PINS = {"inv": ("A",), "buf": ("A",), "nand2": ("A", "B"), "nor2": ("A", "B"), "flop": ("D",)}
 GATE_OUTPUT = {"flop": "QN"}
 HOLD_BUFFERS = 2
+# Longest wire between two spares: about 20 fF on M2 to M4 at the top, 10 fF in a partition, within
+# the load limit of the smallest spare gate of each level.
+REPEATER_SPACING = {"hqm": 110.0, "hqm_port": 60.0}
 EXHAUSTIVE_SUPPORT = 20
 
 
@@ -253,6 +257,49 @@ def choose_spares(gates, fixed_places, places, report):
     for gate in gates:
         report.append(f"gate {gate['output']:16s} {gate['kind']:5s} on {gate['spare']:22s} at ({gate['place'][0]:8.2f}, "
                       f"{gate['place'][1]:7.2f}), {gate['distance']:5.1f} um from its pins' centre")
+
+
+def add_repeaters(gates, places, limit, report):
+    """A wire between two spares longer than the limit gets spare buffers at even steps along it."""
+    spares = {}
+    for name, (master, x, y) in places.items():
+        match = SPARE.match(name)
+        if match and match.group(2) == "buf":
+            spares[name] = (master, x, y)
+    used = {gate["spare"] for gate in gates}
+    by_output = {gate["output"]: gate for gate in gates}
+    added = []
+    for gate in list(gates):
+        for index, net in enumerate(gate["inputs"]):
+            driver = by_output.get(net)
+            if driver is None:
+                continue
+            (x0, y0), (x1, y1) = driver["place"], gate["place"]
+            distance = abs(x1 - x0) + abs(y1 - y0)
+            steps = math.ceil(distance / limit)
+            source = net
+            for step in range(1, steps):
+                x = x0 + (x1 - x0) * step / steps
+                y = y0 + (y1 - y0) * step / steps
+                free = [name for name in spares if name not in used]
+                if not free:
+                    sys.exit(f"c0 patch: no free spare buffer is left for the wire of {net}")
+                best = min(free, key=lambda name: abs(spares[name][1] - x) + abs(spares[name][2] - y))
+                used.add(best)
+                output = f"{net}_r{step}"
+                repeater = {"kind": "buf", "inputs": [source], "output": output, "spare": best,
+                            "master": spares[best][0], "place": (spares[best][1], spares[best][2]),
+                            "distance": abs(spares[best][1] - x) + abs(spares[best][2] - y)}
+                added.append(repeater)
+                source = output
+            if steps > 1:
+                gate["inputs"][index] = source
+                report.append(f"wire {net}: {distance:.0f} um from {driver['spare']} to {gate['spare']}, "
+                              f"{steps - 1} spare buffers")
+    gates.extend(added)
+    for gate in added:
+        report.append(f"gate {gate['output']:16s} {gate['kind']:5s} on {gate['spare']:22s} at ({gate['place'][0]:8.2f}, "
+                      f"{gate['place'][1]:7.2f}), {gate['distance']:5.1f} um from its step")
 
 
 # MAIN
@@ -597,6 +644,7 @@ def main():
         entry = places[mover]
         fixed.setdefault(("load", new), []).append((entry[1], entry[2]))
     choose_spares(builder.gates, fixed, places, report)
+    add_repeaters(builder.gates, places, REPEATER_SPACING[arguments.level], report)
 
     # CONSTANTS
     # A load that now reads a constant takes the tie of the nearest cluster.
