@@ -45,7 +45,11 @@ At the top one register changes, bit 1 of the top registers' read data. It reads
    the read of ID joins at _22881_, the inverter of _22880_, whose 1 loads move to a NAND2
    patched u_regbus.u_top_regs.response_rdata[1]: equal to C0 over all 262144 states of its 18 leaves
 
-The top uses 8 spares (6 NAND2, one NOR2, one inverter) from ``c00``, ``c02``, ``c05`` and ``c27``.
+The top uses 11 spares (6 NAND2, one NOR2, one inverter and three buffers) from ``c00``, ``c02``, ``c05``, ``c07``, ``c09``, ``c27``, ``c31`` and ``c40``. The decode stands near the address registers and the join 340 um east of it, by the read data register, so the wire between them (349 um) passes three spare buffers about 110 um apart.
+
+.. code-block:: text
+
+   wire eco_c0_net_7: 349 um from spare_c00_nand2_3 to spare_c05_nand2_2, 3 spare buffers
 
 The script's final check was seen to fail on a bad patch. With its NAND2 and NOR2 swapped in one branch of the tree builder it ended with ``c0 patch: 257 registers still differ from C0`` and exit code 1.
 
@@ -55,10 +59,10 @@ Layout
 .. code-block:: text
 
    hqm_port: cells added 0, removed 0, moved or resized 0; spares used 37; tie connections cut 53; loads moved 48; nets routed again 69
-   hqm:      cells added 0, removed 0, moved or resized 0; spares used 8; tie connections cut 15; loads moved 1; nets routed again 22
+   hqm:      cells added 0, removed 0, moved or resized 0; spares used 11; tie connections cut 18; loads moved 1; nets routed again 28
    router check: 0 markers, routed 1 (both levels)
 
-The nets routed again use M1 to M6 in the partition (M4 on 46 of the 69, M6 on 16) and M1 to M7 at the top (M7 on 4 of 22). The tie cells stay on their remaining spare inputs.
+The nets routed again use M1 to M6 in the partition (M4 on 46 of the 69, M6 on 16) and M1 to M7 at the top (M7 on 6 of 28). The tie cells stay on their remaining spare inputs.
 
 .. image:: images/spares-port-c0.png
    :alt: The C0 partition with its spare clusters highlighted and the spares that C0 took in a second colour
@@ -80,8 +84,8 @@ Worst path through any used spare, at the end of the stage (``eco_paths.rpt``):
      - +285.1 ps, ``spare_c04_flop_0/QN`` to ``deq_count[0][31]``
      - +39.4 ps, ``eg_ready`` to ``spare_c16_flop_1/D``
    * - ``hqm``
-     - +54.7 ps, ``top_access`` to ``response_rdata[1]``
-     - +64.8 ps
+     - +167.4 ps, ``top_access`` to ``response_rdata[1]``
+     - +63.5 ps
 
 What failed on the way
 ----------------------
@@ -90,6 +94,7 @@ What failed on the way
 - The registered version missed hold at FF by 2.2 ps on ``eg_ready`` to the handshake's flop. Two spare buffers now delay ``eg_ready`` (+39.4 ps).
 - The spare gates tapped the ``eg_ready`` port net itself. The new wire loaded the partition's pin with 8.4 fF, and at the top the hold cell that drives ``u_port7/eg_ready`` took 146 ps, which gave -72.7 ps at the top. The patch now taps ports after their input buffer.
 - At the top the read of ``ID`` was first ORed at the flop's D, behind the 12-level read data mux: -26.0 ps. Joined at the inverter instead, with the NAND2 placed by the centre of all its pins, the gate stood 100 um from the path and gave -309.2 ps. A gate on an existing path is now placed by that path alone (+54.7 ps).
+- That top, signed off in the working build, failed ``electrical``: ``slew/func/SS: worst spare_c05_nand2_2/B 0.9113 ns (at most 0.32)`` and ``capacitance/func/SS: worst spare_c00_nand2_3/Y 78.18 fF (at most 23.04)``, on the 349 um wire from the decode to the join. The 18 other checks that had finished when the run was stopped passed, ``frozen``, ``equiv``, ``slack`` and ``grid`` among them. The patch now puts spare buffers on any wire between two spares longer than 110 um at the top (60 um in a partition), and the path has +167.4 ps.
 
 Sign-off
 --------
