@@ -180,13 +180,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R34
      - The C0 gate count was 16, not 17, and ``eg_ready`` passed four or five spare levels against a budget of two; with the counters north of the macro band a spare also drives an 84 um wire.
      - major
-     - ``eg_ready`` enters the event tree at its last gate, and the trees of the other inputs are shared over the classes. The patch is found by simulation on B0's routed netlist, so its size follows B0's counter logic: it reads the old event in both polarities, which takes one inverter a class.
-     - The C0 patch report (35 gates) and the timing of the new paths in the C0 stage and in sign-off (``eco-c0-1``).
+     - The handshake and its class are registered in spare flops beside the egress output, so ``eg_ready`` passes only the handshake's gates in its cycle and the decode has a whole cycle to the counters. A layout of the unregistered event missed by 50.8 ps, which confirmed the finding. The decode trees are shared over the classes, and the patch follows B0's counter logic, which reads the old event in both polarities.
+     - The C0 patch report (37 spares, 4 of them flops) and the timing of the new paths in the C0 stage and in sign-off (``eco-c0-1``).
    * - R35
      - A spare flop clocked from the nearest flop's leaf sits behind a clock gate in about two thirds of the partition's flops, and a metal-only change cannot repair hold on a new flop-to-flop path, nor reset a spare flop without a gate.
      - major
      - Spare flops join only ungated leaves (``clk``, and ``axi_clk`` next to the AXI slave). A change that uses a spare flop must show its hold at FF with the spare buffers and inverters as delay, and build its reset from spare gates; the plan says so.
-     - The spare stage's list of leaves; C0 uses no flop.
+     - The spare stage's list of leaves; C0's four spare flops sit on ungated ``clk`` leaves, with their hold at FF met through two spare buffers (+39.4 ps, ``eco-c0-1``).
    * - R36
      - At the top one spare level 60 um away costs about 110 ps (12 ps for each wire's own delay), not 75 ps.
      - minor
