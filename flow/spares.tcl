@@ -36,6 +36,10 @@ if {$level eq "top"} {
     set spare_clearance 0
     set spare_room 3
     set spare_required {u_regbus.response_ u_axi_slave u_regbus.bus_}
+    # The egress band and the AXI region's south part have no flop. A spare flop there hung on a
+    # strip leaf 145 um away and broke sign-off's clock slew limit (157 ps at TT against 60), so a
+    # cluster takes flops only with a flop of an ungated leaf this close.
+    set spare_flop_reach 20
     set cluster_cells {
         inv INVx3_ASAP7_75t_L 3
         buf BUFx4f_ASAP7_75t_L 2
@@ -54,6 +58,7 @@ if {$level eq "top"} {
     set spare_clearance 4
     set spare_room 6
     set spare_required {u_bank_ctrl u_port_regs u_port_out.eg_}
+    set spare_flop_reach 1000
     set cluster_cells {
         inv INVx2_ASAP7_75t_L 3
         buf BUFx2_ASAP7_75t_L 1
@@ -121,7 +126,7 @@ proc nearest_leaf {x y} {
             set best_distance $distance
         }
     }
-    return $best
+    return [list $best $best_distance]
 }
 
 # CELLS
@@ -130,11 +135,17 @@ global_route -start_incremental
 set spares {}
 set touched_nets {}
 set leaves {}
+set flopless {}
 foreach site $sites {
     lassign $site cluster x y
     set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
     set members {}
+    lassign [nearest_leaf {*}$location] leaf leaf_distance
     foreach {role master count} $cluster_cells {
+        if {$role eq "flop" && $leaf_distance > $spare_flop_reach * $dbu} {
+            lappend flopless $cluster
+            continue
+        }
         for {set index 0} {$index < $count} {incr index} {
             set name spare_${cluster}_${role}_$index
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -163,7 +174,6 @@ foreach site $sites {
                 continue
             }
             if {$role eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
-                set leaf [nearest_leaf {*}$location]
                 $iterm connect $leaf
                 lappend touched_nets $leaf
                 dict lappend leaves [$leaf getName] [$inst getName]
@@ -180,7 +190,7 @@ foreach inst $spares {
 foreach site $sites {
     [$block findNet spare_[lindex $site 0]_tie_low] setDoNotTouch 1
 }
-puts "spares: [llength $sites] clusters, [llength $spares] cells, [dict size $leaves] clock leaves with spare flops"
+puts "spares: [llength $sites] clusters, [llength $spares] cells, [dict size $leaves] clock leaves with spare flops, [llength $flopless] clusters without flops"
 
 # LEGALIZE
 # Every other cell is locked, so that only the spares move.
@@ -236,6 +246,7 @@ foreach site $sites {
 dict for {leaf flops} $leaves {
     puts $output "leaf $leaf: [join $flops {, }]"
 }
+puts $output "without flops, no ungated leaf within $spare_flop_reach um: [join $flopless {, }]"
 close $output
 
 # SAVE
