@@ -926,7 +926,7 @@ A cluster has 17 cells in a partition and 20 at the top. The gates are LVT becau
 
 - Every input of a spare gate and the D, SI and SE inputs of a spare flop are tied to the cluster's tie-low cell. A gate with its inputs low draws only leakage, and a flop with SE low loads a constant.
 - Every output is left unconnected, so that a spare adds no load to the design. The tie-high output is left open too, and a change that needs a constant one connects it.
-- The spare flops' clock pins join the ungated clock leaf of the nearest functional flop when the spares are placed: a leaf of ``clk``, or of ``axi_clk`` next to the AXI slave. The egress band has no flop of its own, so the spare flops there hang on a strip leaf about 145 um away and arrive up to 40 ps after the strip's latest register. They have no timing path, so the project's skew figure leaves spare flops out, and a change that uses one must time it. A flop that a change uses later then adds no sink to the tree, which the frozen clock tree of a metal-only change would refuse. Two flops add about 1.2 fF of pin and a few micrometres of wire to a leaf that drives 20 to 30 flops, under 2 ps of delay at SS.
+- The spare flops' clock pins join the ungated clock leaf of the nearest functional flop when the spares are placed: a leaf of ``clk``, or of ``axi_clk`` next to the AXI slave. A cluster takes flops only where such a flop stands within 20 um. The egress band and the strip's east end have none: hung on strip leaves 145 um away, their spare flops failed sign-off's clock slew limit (157 ps at TT against 60), so 19 of the 42 top clusters have no flop, and the top's cells there are up to 265 um from a spare flop. That miss is listed in the pending file. The project's skew figure leaves spare flops out, since they have no timing path, and a change that uses one must time it. A flop that a change uses later then adds no sink to the tree, which the frozen clock tree of a metal-only change would refuse. Two flops add about 1.2 fF of pin and a few micrometres of wire to a leaf that drives 20 to 30 flops, under 2 ps of delay at SS.
 - A metal-only change cannot add a hold buffer. A change that uses a spare flop must therefore show its hold at FF with spare buffers and inverters as delay, and build the flop's reset from spare gates.
 - The spare flops stay off the scan chains. Putting a flop on a chain later would move its neighbours' SI connections, change the chain's order and length in the hand-off, and change the test patterns. A spare on a chain adds no coverage, since its D input is tied. A change that uses a spare flop leaves it unscanned, and the run record of that change must say so.
 - Spares are marked so that no repair resizes, buffers or removes them, and they carry the prefix ``spare_`` with the cluster number and the cell's role (``spare_c07_nand2_1``). The tie net of a cluster is ``spare_c07_tie_low``.
@@ -943,7 +943,7 @@ Hence every standard cell of a partition must lie within 30 um of a cluster and 
 - In a partition no candidate lies within 4 um of a macro. That keeps the pin edges clear, yet leaves the middle of each 15 um bank channel to a cluster, which the read-data flops and hold buffers in the channel need within 30 um. At the top the egress band under the partitions takes clusters too, since its port buffers are 145 um from the strip.
 - The spares go in after routing on free sites only, so they take no site that the base's own cells use.
 
-With the release-1.2 layouts this gives 25 clusters in a partition and 42 at the top (16 of them in the egress band). That is 425 spares in a partition, 2.0% of its 21,376 placed cells with the spares, and 840 at the top, 1.8% of its 45,509. The share must stay between 1% and 3%.
+With the release-1.2 layouts this gives 25 clusters in a partition and 42 at the top (16 of them in the egress band). That is 425 spares in a partition, 2.0% of its 21,376 placed cells with the spares, and 802 at the top, 1.8% of its 45,471, since 19 top clusters have no flop. The share must stay between 1% and 3%.
 
 How they go in
 ~~~~~~~~~~~~~~

@@ -108,3 +108,17 @@ Sign-off in the working build
      - 52.59%
 
 The tops' sign-off is in ``release-1.3``.
+
+Spare flops without a clock nearby
+----------------------------------
+
+The release run's ``hqm`` failed sign-off's clock slew check on the spare flops of the egress band and the strip's east end (``slew/func/TT: 157.26 ps (at most 60), spare_c34_flop_1/CLK; 38 of 9037 pins over``), which had joined strip leaves up to 145 um away. The stage now gives a cluster spare flops only with a flop of an ungated leaf within 20 um. At the top that leaves 19 clusters without flops:
+
+.. code-block:: text
+
+   spares: 42 clusters, 802 cells, 23 clock leaves with spare flops, 19 clusters without flops
+   PASS share: 802 spares of 45471 placed standard cells, 1.764%, limit 1% to 3%
+   PASS gate distance: worst 54.405 um from output29899 at (278.127, 198.315) to 672 spares, limit 60 um
+   FAIL flop distance: worst 264.816 um from output29621 at (1198.503, 2.295) to 46 spares, limit 60 um
+
+The flop distance at the top is therefore missed in the egress band, and it stands in ``signoff/pending``. The partition kept all its spares; its layout did not change.
