@@ -40,13 +40,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R6
      - A core reset in mid-traffic cut a header in half on a stream. A reset reaching the allocator two edges before the partitions let a credit return into a fresh counter (five credits for four headers). A one-cycle reset pulse could fall between two ``axi_clk`` edges.
      - major
-     - Core reset stretched and delivered to all core units after equal stages. The ingress and egress pipes take the same core reset (integration notes). The AXI side sees the stretched reset as a level.
-     - Bench run core_reset: a one-cycle pulse in mid-traffic with a read of ``u_port7`` waiting, then full-rate traffic on all ports with header and credit counts checked, and an access in the first cycle after the reset.
+     - Core reset stretched and delivered to all core units after equal stages. The ingress and egress pipes take the same core reset (integration notes). The AXI side sees the stretched reset as a level. ``rst_n`` must be held low over at least six ``clk`` edges, because the units are reset five edges after it is first sampled and until then ``ing<i>_ready`` and ``egr<p>_valid`` still move words.
+     - Bench run core_reset: three resets in mid-traffic, of one edge (once on each phase of ``axi_clk``) and of five edges, so all shorter than the minimum. Two have a read of ``u_port7`` waiting, and a read presented during each reset is taken in the first cycle that the AXI readies are high again. Full-rate traffic on every port follows each reset, with its rate checked, and every header and counter is checked at the end. The bench's streams stop at the reset and start again only after ``ing<i>_ready`` has fallen, and its egress counts a header taken before the units are reset as lost. No run drives pipes that keep moving words until the units are reset, so the six-edge minimum rests on the count of reset stages (specification, "Core reset").
    * - R7
      - An AXI reset during a read of ``u_port7`` let the first write after the reset take the read's response. A pulse between the domains could be missed or a level seen twice.
      - major
-     - Level handshakes only between the domains. After an AXI reset the AXI readies stay low until the core side is idle.
-     - Bench run axi_reset: a reset during a read of ``u_port7``, then a write in the first cycle after it.
+     - Level handshakes only between the domains. After an AXI reset the AXI readies stay low until the core side is idle. ``axi_rst_n`` must be held low over at least two ``axi_clk`` edges, because the slave's response valids fall one edge after it is first sampled.
+     - Bench run axi_reset: eight resets of one edge during a read of ``u_port7``, each followed, where it cut the read off, by a write taken in the first cycle that the readies are high again; then four resets of one or two edges during a write, after which the register holds the old or the new value. The bench's master keeps its response readies low at the edge that first samples ``axi_rst_n`` high, so the run cannot show the stale response that a one-edge reset gives a master on the same reset. The two-edge minimum rests on the count of reset stages (specification, "AXI reset").
    * - R8
      - With every skid buffer at the centre, the cut beside the centre carried 1,500 to 1,900 wires against about 1,370 usable M4 and M6 tracks in a 50 um strip.
      - major

@@ -226,9 +226,9 @@ Each budget is the delay the chip may use outside the block, on inputs and on ou
 Resets
 ------
 
-``rst_n`` (core) and ``axi_rst_n`` (AXI) are synchronous and active low, each registered at its port in its own clock's domain. Each can be asserted alone. The block's registers have no asynchronous reset, so each reset must be held low over at least one rising edge of its clock while that clock runs.
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are synchronous and active low, each registered at its port in its own clock's domain. Each can be asserted alone. The block's registers have no asynchronous reset, so each reset acts only at rising edges of its running clock. ``rst_n`` must be held low over at least six rising edges of ``clk``, and ``axi_rst_n`` over at least two rising edges of ``axi_clk`` ("HQM specification", sections "Core reset" and "AXI reset").
 
-Inside the block the core reset is stretched by 16 cycles and reaches every core unit, the partitions included, after the same number of register stages. Every core unit leaves reset 19 cycles after the first edge at which the port register holds ``rst_n`` high, and the first transfer can be taken one cycle later ("HQM specification", section "Core reset").
+Inside the block the core reset is stretched by 16 cycles and reaches every core unit, the partitions included, after the same number of register stages. Counted from the edge that first samples ``rst_n`` high (S), every core unit leaves reset after edge S+19, and the first transfer can be taken at S+21 ("HQM specification", section "Core reset").
 
 .. list-table::
    :header-rows: 1

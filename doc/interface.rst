@@ -340,7 +340,7 @@ The counters are exact once the port has been idle for 32 cycles. In C0, ``DEQ_C
 Resets
 ------
 
-Both resets are synchronous and active low. Each is registered at its port. The core reset is stretched inside the block: every core unit, the partitions included, leaves reset at the same edge, 19 cycles after the first edge at which the port register holds ``rst_n`` high. The first transfer can be taken one cycle later.
+Both resets are synchronous and active low. Each is registered at its port. ``rst_n`` must be held low over at least six rising edges of ``clk``, and ``axi_rst_n`` over at least two rising edges of ``axi_clk`` ("HQM specification", sections "Core reset" and "AXI reset"). The core reset is stretched inside the block, and every core unit, the partitions included, leaves reset at the same edge. Counted from the edge that first samples ``rst_n`` high (S), the first transfer can be taken at S+21.
 
 No port accepts a transfer while the logic behind it is in reset. ``ing<i>_ready`` and ``egr<p>_valid`` are low while the core logic is in reset, and every AXI ready output is low while either domain is in reset.
 

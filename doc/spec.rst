@@ -375,16 +375,16 @@ Only the four-phase level handshake crosses between the domains. The AXI side ra
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is registered at its port. Let S be the first edge at which that register holds 1. The stretcher holds the core reset for ``RESET_STRETCH`` (16) cycles after S. Its output then passes two registers (``RESET_STAGES``) to each partition's ``rst_n`` port, and the partition registers it once more inside. The top's own units (the skid buffers, the allocator, the taps and register-bus stages of each slice, and the register-bus root) take three registers instead, so all core units see their reset released after edge S+19 and does its first work at S+20. A credit pulse therefore cannot arrive at a counter that is still in reset, and none is lost. Each partition, slice and stream has a separate chain of reset registers, to be placed along the strip, and synthesis must keep these equal chains apart.
+``rst_n`` is registered at its port. Let S be the edge that first samples ``rst_n`` high, so that register holds 1 from S on. The stretcher holds the core reset for ``RESET_STRETCH`` (16) cycles after S. Its output then passes two registers (``RESET_STAGES``) to each partition's ``rst_n`` port, and the partition registers it once more inside. The top's own units (the skid buffers, the allocator, the taps and register-bus stages of each slice, and the register-bus root) take three registers instead, so all core units see their reset released after edge S+19 and do their first work at S+20. The first transfer at a port can be taken at S+21. A credit pulse therefore cannot arrive at a counter that is still in reset, and none is lost. Each partition, slice and stream has a separate chain of reset registers, to be placed along the strip, and synthesis must keep these equal chains apart.
 
-A low ``rst_n`` sampled at edge S0 puts all core units in reset from S0+5, and a one-cycle pulse does the same. The level that tells the AXI slave that the core is in reset rises after S0+1, ahead of the units, and falls after S+19. It is taken from the whole reset chain, so a one-cycle pulse cannot drop it early.
+A low ``rst_n`` sampled at edge S0 puts all core units in reset from S0+5, so ``rst_n`` must be held low over at least six rising edges of ``clk`` (S0 to S0+5). Until S0+5, ``ing<i>_ready`` and ``egr<p>_valid`` still move words that the reset then drops. The level that tells the AXI slave that the core is in reset rises after S0+1, ahead of the units, and falls after S+19. It is taken from the whole reset chain, so a one-cycle pulse cannot drop it early.
 
 A core reset alone empties every queue and returns tables, configuration and counters of the top and of each port to their reset values. Headers in flight are lost. The ingress and egress pipes take the same core reset, so each stream restarts at a header boundary on both sides. A register access waiting on the core side completes with SLVERR, and the AXI ready outputs stay low until the core leaves reset. AXI accesses held by the slave but not yet started wait and run normally afterwards.
 
 AXI reset
 ~~~~~~~~~
 
-``axi_rst_n`` is registered once at its port on ``axi_clk`` and resets the slave directly. An AXI reset alone drops the slave's holding registers, request and responses while traffic continues. An access already on the core side completes there and raises its acknowledge. The core side then sees the request low, drops the acknowledge, and the response is discarded. The AXI ready outputs stay low after the reset until the core side is idle again, so the first access never takes a stale response.
+``axi_rst_n`` is registered once at its port on ``axi_clk`` and resets the slave directly, so ``s_axi_rvalid`` and ``s_axi_bvalid`` fall one ``axi_clk`` edge after the reset is first sampled. ``axi_rst_n`` must be held low over at least two rising edges of ``axi_clk``, so that both are already low at the first edge that samples it high, where a master on the same reset is out of reset. An AXI reset alone drops the slave's holding registers, request and responses while traffic continues. An access already on the core side completes there and raises its acknowledge. The core side then sees the request low, drops the acknowledge, and the response is discarded. The AXI ready outputs stay low after the reset until the core side is idle again, so the first access never takes a stale response.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
