@@ -205,7 +205,7 @@ Each ingress stream has its own skid buffer of two headers. A stream asks the cr
 
 Headers from one stream to one port leave that port in order within their class. Where two or more streams send to one port, the order between their headers is decided by the round robin and is otherwise free.
 
-Each port takes one header every two cycles from a stream that feeds it alone, and sends one header every two cycles while ``egr<p>_ready`` stays high. Four streams bring at most two headers a cycle into the block.
+Each port takes one header every two cycles from a stream that feeds it alone, and sends one header every two cycles while ``egr<p>_ready`` stays high. The exception is B0 and C0 under sustained bank conflicts, where a port sends two headers in three slots (three cycles a header). Four streams bring at most two headers a cycle into the block.
 
 The idle latency is counted from the rising edge that takes word 0 at an ingress port to the first rising edge at which ``egr<p>_valid`` is high with that word, with every queue empty and every ready high. It is at most 14 cycles.
 
@@ -224,7 +224,7 @@ A dropped header is counted in ``DROP_COUNT[c]`` and leaves the input FIFO like 
 
 The dequeue sends the stored header of the highest class number that has one. A header leaves its cell when it is read into the egress FIFO, so a port whose egress is stopped holds up to 256 headers in its cells and up to three more in its egress FIFO and output register. Within a class, headers leave in the order they were admitted. Each port starts at most one header every two cycles on its egress.
 
-The enqueue of an admitted header waits only for a bank conflict, a slot in which the only bank with a free cell is the one that the dequeue reads. The dequeue wins every bank conflict, and the enqueue waits for the first slot without one. The wait lasts as long as the dequeue keeps reading the only bank with free cells, which can be over a hundred slots after one bank has filled.
+The enqueue of an admitted header waits only for a bank conflict, a slot in which the only bank with a free cell is the one that the dequeue reads. In A0 the dequeue wins every bank conflict, and the enqueue waits for the first slot without one. That wait has no short bound. It lasts as long as the dequeue keeps reading the only bank with free cells, which can be over a hundred slots after one bank has filled. In B0 and C0 an enqueue that has lost two conflicts in a row wins the next one, so it waits at most two slots. The dequeue then waits one slot each time the enqueue wins a conflict.
 
 Requests that meet
 ------------------
@@ -237,7 +237,7 @@ Requests that meet
    * - Enqueue and dequeue of one class in one slot
      - Both take place. The new header goes behind every header already admitted to the class. If the dequeued header was the last one stored, the new header becomes the head and is sent next.
    * - Bank conflict
-     - The dequeue goes ahead and the enqueue waits for the first slot without a conflict.
+     - In A0 the dequeue goes ahead and the enqueue waits for the first slot without a conflict, with no short bound on the wait. In B0 and C0 the enqueue waits at most two slots. After two lost conflicts in a row it wins the next one, and the dequeue waits that slot.
    * - Two or more streams with a header for one port
      - One whole header is granted at a time, round robin. Their order is free.
    * - Counter increment in the cycle of a software read
