@@ -222,7 +222,7 @@ A header that reaches the head of the input FIFO is admitted or dropped. For its
 
 A dropped header is counted in ``DROP_COUNT[c]`` and leaves the input FIFO like an admitted one, returning its credit. A class below its headroom never loses a header while the sum of headroom was unchanged since its count was last below its headroom. A cell freed by a dequeue counts as free for admission, and the class count falls, in the same cycle, so a class that is below its headroom because of a dequeue always finds its cell. The third case arises only after headroom was raised while the port held headers.
 
-The dequeue sends the stored header of the highest class number that has one. A header leaves its cell when it is read into the egress FIFO, so a port whose egress is stopped holds up to 256 headers in its cells and up to three more in its egress FIFO and output register. Within a class, headers leave in the order they were admitted. Each port starts at most one header every two cycles on its egress.
+The dequeue sends the stored header of the highest class number that has one. A header leaves its cell when it is read into the egress FIFO, so a port whose egress is stopped holds up to 256 headers in its cells and up to three more whole headers in its egress FIFO and output register, besides word 1 of a header whose word 0 the egress has already taken. Within a class, headers leave in the order they were admitted. Each port starts at most one header every two cycles on its egress.
 
 The enqueue of an admitted header waits only for a bank conflict, a slot in which the only bank with a free cell is the one that the dequeue reads. In A0 the dequeue wins every bank conflict, and the enqueue waits for the first slot without one. That wait has no short bound. It lasts as long as the dequeue keeps reading the only bank with free cells, which can be over a hundred slots after one bank has filled. In B0 and C0 an enqueue that has lost two conflicts in a row wins the next one, so it waits at most two slots. The dequeue then waits one slot each time the enqueue wins a conflict.
 
@@ -245,7 +245,7 @@ Requests that meet
    * - Configuration write while headers are admitted
      - A header whose admission is decided in the cycle the new value is stored may use the old or the new value. Every header admitted after the write response uses the new value.
    * - AXI read and write waiting together
-     - Both complete, one at a time. Their order is free. The slave alternates between them, so neither waits for more than one access of the other kind.
+     - Both complete, one at a time. Their order is free. The slave alternates between them, so neither waits for more than one access of the other kind. A read never waits for a write response that the master has not taken, nor a write for a read response.
    * - Write address and write data apart
      - Either may come first. The slave holds the one that came and starts the write when it has both.
    * - Reset of either domain during a transfer
@@ -285,12 +285,12 @@ The AXI4-Lite slave has a 16-bit byte address and 32-bit data. The low two addre
      - ``CONFIG``
      - RO
      - 
-     - [3:0] ``NUM_CLASSES``, [7:4] ports (8), [11:8] streams (4)
+     - [3:0] ``NUM_CLASSES``, [7:4] ports (8), [11:8] streams (4), [31:12] read 0
    * - ``0x010 + 4 * i``, ``i`` = 0 to 3
      - ``ING_HEADERS[i]``
      - RO
      - 0
-     - Headers taken from ingress stream ``i``, 32 bits, wraps
+     - Headers taken from ingress stream ``i``, counted when its word 1 is taken, 32 bits, wraps
 
 .. list-table:: Port registers (offset inside the port's region)
    :header-rows: 1
@@ -335,7 +335,7 @@ The AXI4-Lite slave has a 16-bit byte address and 32-bit data. The low two addre
 
 A write to ``CLASS_CFG[c]`` that would make the sum of headroom over all classes exceed 256 is refused with SLVERR and changes nothing. A write with no strobe set changes nothing and answers OKAY.
 
-The counters are exact once the port has been idle for 32 cycles. In C0, ``DEQ_COUNT[c]`` counts a header when its word 1 is taken on the port's egress stream (``egr<p>_valid``, ``egr<p>_ready`` and ``egr<p>_last`` high), under the class that the word carries on ``egr<p>_class``. The count changes one edge after the edge that takes the word. While the egress is stopped, the headers held in the egress FIFO and output register (up to three) are not counted. In A0 and B0, ``DEQ_COUNT`` counts a header when it is read out of its bank, a few cycles before it appears on the egress stream, so it includes the headers held there. With ``NUM_CLASSES`` below 8, a header that leaves with a class at or above ``NUM_CLASSES`` is not counted in C0.
+The counters are exact once the port has been idle for 32 cycles. In C0, ``DEQ_COUNT[c]`` counts a header when its word 1 is taken on the port's egress stream (``egr<p>_valid``, ``egr<p>_ready`` and ``egr<p>_last`` high), under the class that the word carries on ``egr<p>_class``. The count changes one edge after the edge that takes the word. While the egress is stopped, the headers held in the egress FIFO and output register (up to three whole headers, besides word 1 of a header whose word 0 the egress has already taken) are not counted. In A0 and B0, ``DEQ_COUNT`` counts a header when it is read out of its bank, a few cycles before it appears on the egress stream, so it includes the headers held there. With ``NUM_CLASSES`` below 8, a header that leaves with a class at or above ``NUM_CLASSES`` is not counted in C0.
 
 Resets
 ------

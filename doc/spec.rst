@@ -106,7 +106,7 @@ The AXI4-Lite slave on ``axi_clk`` takes one access at a time. AW, W and AR each
 
 ``hqm_regbus`` decodes address bits 15 to 12. Region 0 holds the top registers, regions 1 to 8 are ports 0 to 7, and regions 9 to 15 answer DECERR. The top registers answer one edge after the access is issued. An access to port ``p`` travels east one stage per edge, as a one-cycle ``rb_valid`` with ``rb_addr`` (byte address bits 11 to 2), data and strobes, and its one-cycle response travels back west in the same way. There is one stage per slice in each direction, and a partition's ``rb_*`` ports connect to the stage beside it. A request reaches ``u_port<p>`` ``p`` + 1 edges after issue, and its response reaches the root ``p`` + 1 edges after ``rb_resp_valid``. Only one access is on the bus at a time.
 
-Inside the partition the request is registered on arrival. Reads, errors and writes with no strobe set answer at the next edge. A ``CLASS_CFG`` write with strobes answers five edges after arrival, because the new headroom must reach the shared-use count first (see `Admission`_).
+The partition registers the request one edge after it reaches its ``rb_*`` ports (``p`` + 2 edges after issue). Reads, errors and writes with no strobe set answer at the next edge. A ``CLASS_CFG`` write with strobes answers five edges after the request is registered, because the new headroom must reach the shared-use count first (see `Admission`_).
 
 Partition
 ---------
