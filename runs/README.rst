@@ -257,7 +257,7 @@ Each row is one run that decided something. Times are at the slow corner (SS, 0.
      - partitions +11.3, +11.4, +11.4; tops +5.7
      - 55 / 53 tracks, accepted
      - 0
-     - block 285.39 mW (C0 283.92), top IR 1.48%; 840 top spares; 2 h 26 min
+     - block 285.39 mW (C0 284.3), top IR 1.48%; 840 top spares; 2 h 26 min
    * - ``release-1.3`` repeat
      - both, A0, B0 and C0
      - the same command on a replaced machine, clean checkout of ``b564a57``: PASS for all six configurations and the project's checks, then ``make handoff``

@@ -89,7 +89,7 @@ Memory, sampled every 30 s, peaked at 40.6 GB used of 48 at 09:36, with two tops
    * - ``hqm-c0``
      - +16.5 ps
      - +5.7 ps
-     - 283.92
+     - 284.3
      - 1.47%
 
 ``hqm``'s clocks check: ``slew/func/TT: 39.158 ps (at most 60), u_regbus.g_stage[7].u_stage.east_wstrb[2]$_DFF_P_/CLK; 0 of 9037 pins over``. The frozen checks of ``hqm_port-c0`` and ``hqm-c0`` read 0 changes in each item, with cells added, removed, resized and moved all 0.
@@ -233,7 +233,7 @@ What moved
      - 32.36, 32.37, 32.31
    * - ``power_mw``, ``hqm``, ``hqm-b0``, ``hqm-c0``
      - 284.32, 284.38
-     - 285.39, 285.45, 283.92
+     - 285.39, 285.45, 284.3
    * - Static IR, ``hqm_port`` / ``hqm``
      - 0.30% / 1.48%
      - 0.30% / 1.48%
